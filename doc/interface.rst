@@ -102,7 +102,8 @@ rx_delay_loadn      30    rx_sclk[side]  DELAYF LOADN, low loads tap 0
 rx_delay_move       30    rx_sclk[side]  DELAYF MOVE, one tap per pulse
 rx_delay_direction  30    rx_sclk[side]  DELAYF DIRECTION
 rx_delay_cflag      30    rx_sclk[side]  DELAYF CFLAG, delay at the end of its range
-tx_data[lane]       4     tx_sclk        ODDRX2F D3 to D0 of the lane
+tx_data[lane]       4     tx_sclk        frame bits of the lane, D3 to D0 before the UI shift
+tx_shift            2     tx_sclk        UI, 0 to 3, by which every output lane delays its stream
 rgmii_rx_data       8     rgmii_rx_clk   bits 3 to 0 from the rising edge, 7 to 4 from the falling edge
 rgmii_rx_ctl_ddr    2     rgmii_rx_clk   bit 0 from the rising edge, bit 1 from the falling edge
 rgmii_tx_data       8     eth_tx_clk     bits 3 to 0 sent after the rising edge, 7 to 4 after the falling edge
@@ -111,13 +112,17 @@ phy_mdio_out        1     any            MDIO level to drive
 phy_mdio_oe         1     any            MDIO driven while high
 phy_mdio_in         1     none           MDIO pin, not synchronized
 pll_lock            4     none           LOCK of the left reference, right reference, link and Ethernet PLLs
+reference_marker    2     none           CLKOS2 of the left (bit 0) and right (bit 1) reference PLLs, 40 MHz
 fallback_request    1     any            1 selects the link PLL for the transmit edge clock
 ==================  ====  =============  ============================================
 
 Side 0 is the left side (lanes 0 to 14) and side 1 the right side (lanes 15
 to 29). The ring synchronizes fallback_request before use, so it may come from
 any domain. The lock outputs are raw PLL signals and must be synchronized by
-their users.
+their users. Each output lane keeps the last 3 bits of the word before, so
+that a shift of s UI sends the last s bits of the previous word ahead of the
+first 4 - s bits of the current one. The two registers of the shift add 2
+tx_sclk cycles ahead of the ODDRX2F.
 
 2 Pins and Banks
 ================
@@ -221,8 +226,8 @@ detector rate times CLKFB_DIV times the CLKOP divider.
 ===============  =========  ===========================  ========  =========  ===  ===  =============================================
 PLL              Site       Input                        CLKI_DIV  CLKFB_DIV  PFD  VCO  Outputs (divider, MHz)
 ===============  =========  ===========================  ========  =========  ===  ===  =============================================
-left reference   EHXPLL_UL  clocks.reference_global, 40  1         7          40   560  CLKOP 2, 280
-right reference  EHXPLL_UR  ref_clk pin, 40              1         7          40   560  CLKOP 2, 280 and CLKOS 7, 80
+left reference   EHXPLL_UL  clocks.reference_global, 40  1         7          40   560  CLKOP 2, 280 and CLKOS2 14, 40
+right reference  EHXPLL_UR  ref_clk pin, 40              1         7          40   560  CLKOP 2, 280, CLKOS 7, 80 and CLKOS2 14, 40
 link             EHXPLL_LR  osc_clk pin, 25              5         56         5    560  CLKOP 2, 280
 Ethernet         EHXPLL_LL  osc_global, 25               1         5          25   625  CLKOP 5, 125 and CLKOS 5, 125 at 90 degrees
 ===============  =========  ===========================  ========  =========  ===  ===  =============================================
@@ -235,6 +240,15 @@ ecppll, which limits the input to 8 to 400 MHz, the phase detector to at least
 3.125 MHz and the VCO to 400 to 800 MHz. Every PLL above is inside these
 limits. The Ethernet CLKOS phase (CPHASE 3, FPHASE 2 against CPHASE 2 on
 CLKOP) puts it 1.25 VCO cycles of 1.6 ns, or 90 degrees, behind CLKOP.
+
+CLKOS2 of each reference PLL is the reference marker of specification
+section 4.3. Its CPHASE of 11 places its rise 11 VCO cycles after the CLKOP
+edge that meets the reference. It clocks nothing. The fabric samples it as
+data in rx_sclk of its own side, in tx_sclk (right marker) and in the engine
+clock (right marker), so it has no FREQUENCY line and is not a clock net of
+section 3.1. Its edges lie 1 UI from every link-cycle edge of its own PLL and
+3 UI from every engine edge, and the routed delay of each sample path less
+the insertion delay of the sampling clock must stay within 1 UI.
 
 The reference reaches the two reference PLLs by different paths. The pin
 feeds the upper-right PLL through its dedicated input, and a DCCA carries the
@@ -385,18 +399,20 @@ C19  rx_sclk[s]  engine        memory (elastic_buffer,       elastic       allow
                                                                                                                               the address. Margins below.
 C20  rx_sclk[s]  engine        status (elastic_buffer,       elastic       allowed      core.g_region[*].buffer.status_read*  Sampled at the end of engine cycle 5 of     not yet routed
                                DPR16X4) into status_read     buffer                                                           the next event, by parity. Margin below.
-C21  engine      tx_sclk       toggle (frame_timer) into     toggle        none         core.frames.toggle_sync*              One toggle per event (450 ns). Three        not yet routed
-                               toggle_sync                   handshake                                                        stages, the event being the change between
-                                                                                                                              the second and third.
-C22  engine      tx_sclk       event_number (l1t_core) into  quasi-static  allowed      core.frames.latest*                   Changes with the toggle of C21 and then     not yet routed
-                               latest (frame_timer)                                     core.frames.event_number_*            holds for an event. latest loads it at
-                                                                                                                              least 3 link cycles (21.4 ns) after the
-                                                                                                                              change.
+C21  engine      tx_sclk       board_toggle (event_timer)    toggle        none         core.frames.toggle_sample*            One change per event (450 ns), launched 3   not yet routed
+                               into toggle_sample            handshake                                                        UI into a reference period. The cycle in
+                               (frame_timer)                                                                                  which it is seen sets the period number
+                                                                                                                              (specification 4.3), which holds while the
+                                                                                                                              first stage takes it within 7 UI.
+C22  engine      tx_sclk       event_number (l1t_core) into  quasi-static  none         core.frames.number_meta*              Changes once per event period. Two stages.  not yet routed
+                               number_meta (frame_timer)                                                                      A frame start takes it more than 50 ns
+                                                                                                                              after it changes and more than 350 ns
+                                                                                                                              before the next change.
 C23  engine      tx_sclk       words (output_buffer,         elastic       allowed      core.framer.jet_sent*                 Jet j is written at the end of engine       not yet routed
-                               DPR16X4) read by              buffer                     g_tx[*].lane_io.gearbox               cycle D + 11 + j (specification section
-                               output_framer into the                                                                         7.6) and sampled by the gearbox in the
-                               gearbox and jet_sent                                                                           beat that sends its first bits. Margins
-                                                                                                                              below.
+                               DPR16X4) read by              buffer                     g_tx[*].lane_io.*                     cycle D + 11 + j (specification section
+                               output_framer into the                                                                         7.6) and sampled by the gearbox and the UI
+                               gearbox and jet_sent                                                                           shift registers of its lane in the beat
+                                                                                                                              that sends its first bits. Margins below.
 C24  engine      tx_sclk       tag (output_buffer) into      elastic       allowed      core.framer.data_frame*               Written when the event enters the back end  not yet routed
                                data_frame (output_framer)    buffer                                                           and compared at its frame start. Margin
                                                                                                                               below.
@@ -405,19 +421,43 @@ C25  eth_tx      eth_tx_clk90  eth_tx_reset into ODDRX1F     reset,        allow
                                                              clock                                                            and D1 = 0, so a release taken one edge
                                                                                                                               late starts the forwarded clock one cycle
                                                                                                                               later.
-C26  eth_rx      eth_tx        published_gray                Gray pointer  none         core.host.fifo.write_gray_meta*       Write pointer of whole committed requests,  not yet routed
+C26  engine      tx_sclk       phase_toggle (event_timer)    toggle        none         core.frames.phase_sample*             Changes once per phase change. The change   not yet routed
+                               into phase_sample             handshake                                                        is the edge between the second and third
+                               (frame_timer)                                                                                  stages.
+C27  engine      tx_sclk       phase_time (event_timer)      quasi-static  allowed      core.frames.phase_copy*               Written at least 28 engine cycles before    not yet routed
+                               into phase_copy                                                                                phase_toggle moves (C26) and then held.
+                               (frame_timer)                                                                                  Loaded as that change is seen.
+C28  engine      rx_sclk[s]    board_toggle (event_timer)    toggle        none         core.g_side[*].toggle_sample*         As C21.                                     not yet routed
+                               into toggle_sample            handshake
+                               (l1t_core)
+C29  engine      rx_sclk[s]    phase_region (event_timer)    quasi-static  none         core.g_side[*].select_meta*           Changes only when the phase region          not yet routed
+                               into select_meta (l1t_core)                                                                    changes. Two stages. A frame start
+                                                                                                                              measured while it settles carries the
+                                                                                                                              region it was measured for, and the engine
+                                                                                                                              uses only its own region (C31).
+C30  rx_sclk[s]  engine        capture toggle (l1t_core)     toggle        none         core.phase.capture_sample*            Changes once per report of the measured     not yet routed
+                               into capture_sample           handshake                                                        region, 63 link cycles apart or more. The
+                               (event_timer)                                                                                  change is the edge between the second and
+                                                                                                                              third stages.
+C31  rx_sclk[s]  engine        capture time and region       quasi-static  allowed      core.phase.time_copy*                 Written a link cycle before the toggle of   not yet routed
+                               (l1t_core) into time_copy                                core.phase.region_copy*               C30 moves and held until the next report.
+                               and region_copy                                                                                Loaded as that change is seen.
+                               (event_timer)
+C32  rx_sclk[s]  engine        first_pulse (l1t_core) into   two-flop      none         core.phase.first_meta*                As C18, for the report of the first frame   not yet routed
+                               first_meta (event_timer)      synchronizer                                                     after a region aligns.
+C33  eth_rx      eth_tx        published_gray                Gray pointer  none         core.host.fifo.write_gray_meta*       Write pointer of whole committed requests,  not yet routed
                                (request_fifo) into                                                                            one bit changing per eth_rx cycle. Two
                                write_gray_meta                                                                                eth_tx stages.
-C27  eth_tx      eth_rx        read_gray (request_fifo)      Gray pointer  none         core.host.fifo.read_gray_meta*        Read pointer, one bit changing per eth_tx   not yet routed
+C34  eth_tx      eth_rx        read_gray (request_fifo)      Gray pointer  none         core.host.fifo.read_gray_meta*        Read pointer, one bit changing per eth_tx   not yet routed
                                into read_gray_meta                                                                            cycle. Two eth_rx stages.
-C28  eth_rx      eth_tx        memory (request_fifo,         elastic       allowed      core.host.fifo.memory*                An entry is read only behind the            not yet routed
+C35  eth_rx      eth_tx        memory (request_fifo,         elastic       allowed      core.host.fifo.memory*                An entry is read only behind the            not yet routed
                                DP16KD) read in eth_tx        buffer                     core.host.fifo.fetched*               synchronized write pointer, at least three
                                                                                                                               eth_rx cycles after it was written.
-C29  eth_tx      eth_rx        eth_tx_reset into the write   reset         allowed      core.host.fifo_write_clear.*          The FIFO is cleared only while both         not yet routed
+C36  eth_tx      eth_rx        eth_tx_reset into the write   reset         allowed      core.host.fifo_write_clear.*          The FIFO is cleared only while both         not yet routed
                                clear (domain_reset)          synchronizer                                                     domains are in reset. Asserted
                                                                                                                               asynchronously, released through eth_rx
                                                                                                                               stages.
-C30  eth_rx      eth_tx        eth_rx_reset into the read    reset         allowed      core.host.fifo_read_clear.*           As C29, released through eth_tx stages.     not yet routed
+C37  eth_rx      eth_tx        eth_rx_reset into the read    reset         allowed      core.host.fifo_read_clear.*           As C29, released through eth_tx stages.     not yet routed
                                clear (domain_reset)          synchronizer
 ===  ==========  ============  ============================  ============  ===========  ====================================  ==========================================  ==============
 
@@ -432,38 +472,48 @@ IDDRX2F of a lane, the RGMII IDDRX1F) are timed by the interface budgets and
 are not crossings. The host settings are constants while the host is not
 built, so their crossings are not listed yet.
 
+The reference markers (section 3.2) are PLL outputs sampled as data, so the
+check finds no register behind them and they have no row. Their first stages
+are g_side[*].marker_sample in l1t_core for each receive side,
+frames.marker_sample for tx_sclk and phase.parity_sample for the engine
+clock. Each takes the marker 1 UI (1.79 ns) from its edges in simulation, 3 UI
+in the engine clock, and the routed delay of the path less the insertion
+delay of the sampling clock must leave that inside the same UI.
+
 The buffers read at a fixed schedule were measured in simulation without
 routing delays, from the edge that writes an entry to the edge that samples
 it. The receive testbench ran in its margin-only mode (seed 3, region 4 at
-A = 4 and skew +2) at 24 engine clock phases from 0.5 to 12 ns. The board
-testbench ran its short case with a monitor of the output buffer and the
-framer bound in, which is not kept in the repository. The smallest margins
-are listed below.
+A = 4 and skew +2) at 24 engine clock phases from 0.5 to 12 ns, with the event
+start taken from the markers. The board starts its events 16.1 to 26.8 ns
+after T(e) (specification section 13), and its rows are scaled to the
+earliest start for C19 and C20 and to the latest for C23. The board testbench
+ran its short case with a monitor of the output buffer and the framer bound
+in, which is not kept in the repository. The smallest margins are listed
+below.
 
-========  ========================================  ================  =============================
+========  ========================================  ================  =====================================
 Crossing  Entry                                     Smallest margin   Run
-========  ========================================  ================  =============================
+========  ========================================  ================  =====================================
 C19       word, latest region                       8.17 ns           receive, engine phase 7.5 ns
+C19       word, latest region, board                4.24 ns           receive, scaled to a start at 16.1 ns
 C19       read to the next write of the same entry  810.7 ns          receive, engine phase 7.45 ns
 C20       status, latest region                     17.09 ns          receive, engine phase 7.5 ns
-C23       jet 0, first beat                         8.0 ns            board, short case, b78cf9f
-C23       sums word                                 46.43 ns          board, short case
-C23       status word                               130.4 ns          board, short case
-C24       frame tag                                 117.9 ns          board, short case
-========  ========================================  ================  =============================
+C20       status, latest region, board              13.2 ns           receive, scaled to a start at 16.1 ns
+C23       jet 0, first beat, board                  5.36 ns           board short case, start at 25.0 ns,
+                                                                      scaled to 26.8 ns
+C23       sums word                                 46.43 ns          board, earlier frame timer
+C23       status word                               130.4 ns          board, earlier frame timer
+C24       frame tag                                 117.9 ns          board, earlier frame timer
+========  ========================================  ================  =====================================
 
-At commit d857fb9 jet 0 was written 1.79 ns before the framer sampled its
-first beat, less than a distributed RAM write and the asynchronous read take
-on the device. The framer of commit b78cf9f reads every word one link cycle
-later, and its probe in the board testbench gave 8.0 ns for jet 0 in each of
-2,073 frames of the short case, while the pins still see 840 UI. The margins
-of the sums and status words above were measured before that change, which
-only lengthened them. With the transmit divider starting on its other edge
-(+clkdivf_start_edge=1), or the engine clock one VCO cycle late
-(+ehxplll_late=2), jet 0 was sampled before it was written at d857fb9, and the
-frames left 4 UI early (836 UI). These runs of the long board testbench still
-fail on the frame latency, so C23 is safe only at the default clock phases
-until the latency is made exact at every phase (README known issues).
+The rows marked earlier frame timer were measured before the frame start was
+computed from the measured frame start, when jet 0 had 1.79 ns. Jet 0 now has
+7.14 ns in the same run, so they have at least 5 ns more. The long runs of the
+board testbench move the divider edges and the engine clock phase and check
+every jet of every data frame, and they pass. The margins of 4 to 5 ns at the
+two ends are still of the order of a distributed RAM write and the fabric
+routing, so C19 and C23 need their routed bounds before they can be called
+safe.
 
 4 Host Bus
 ==========

@@ -180,20 +180,53 @@ cycles around that time. A region outside the window is misaligned.
 --------------------------
 
 After a reset, and after the reference clock returns, every region trains
-(section 5). A region that has aligned reports the link cycle at which its
-frames start, and its candidate phase is that cycle less A(r), modulo 63. The
-event phase is taken once every region has aligned or 16 event periods after
-the first region aligned, whichever is first. For each aligned region a, N(a)
-is the number of aligned regions whose candidate phase lies within plus or
-minus 2 link cycles of a's (a counts itself). The region with the largest
-N(a) gives the event phase, with ties to the lower region number. Every other
-region outside the window is misaligned, flagged bad and retrained alone.
+(section 5). A region reports its frame start once when it aligns and then
+once per event while its frames pass the arrival window. The report is the
+region's marker, which its receiver raises MARKER_BEAT - A(r) beats after the
+frame start, or for the first frame after alignment a pulse at the same beat.
+The engine keeps each region's last report as the engine cycle in which it
+was seen, and replays it once per event period. A report is kept for 2,048 to
+4,096 event periods, longer than a region's training, so a region that
+aligned and was then retrained still counts for its phase.
 
-The phase is retaken whenever the group of aligned regions that agree on some
-other phase becomes larger than the group that supports the current phase.
-This happens when one mistimed region aligned first after a reset. A phase
-change moves the output frames, so the transmit side sends idle frames for the
-two event periods that follow the change.
+For each region a with a kept report, N(a) is the number of regions whose
+report falls in the same engine cycle as a's or up to two cycles before or
+after it (a counts itself). Two link cycles are 1.14 engine cycles and the
+report's synchronizer adds less than one, so every region within the skew
+window of plus or minus 2 link cycles is counted, and none more than 5.25
+link cycles away. In each event period the region with the largest N(a) is found, with
+ties to the lower region number. The event phase is taken from it at the end
+of the first period in which every region has reported, or 16 event periods
+after the first report, whichever is first.
+
+The phase is retaken when, in 4 event periods running, the largest N(a)
+exceeds the N of the region that gives the phase. This happens when one
+mistimed region aligned first after a reset. Every region outside the window
+of the phase is flagged misaligned and retrained by its own receiver (section
+4.1), so the mistimed region is flagged bad for as long as it stays out of
+its window. Regions align at different times after a reset, usually more than
+16 event periods apart, so the phase region is the one found among those
+aligned at that time. The output is exact against its T(e), and it moves
+between resets by the difference of the regions' arrivals, up to 2 link
+cycles.
+
+The receivers check the arrival window against the engine's event tag
+(section 5), which changes at a fixed timer value and so follows the event
+start. The event start moves by up to 6 UI against the phase region's frame
+start (section 13), and the tag reaches rx_sclk with one link cycle of
+uncertainty, so the window seen from the phase region's frame start can be
+narrower than plus or minus 2 link cycles on one side. A region that arrives
+2 link cycles from the phase region can then be flagged misaligned.
+
+A phase is used only once the frame start of its region has been measured to
+the UI (section 4.3). To change it, the engine lets the last event on the old
+phase start, stops its timer after that event's last reads and holds it. The
+timer is released so that the first event on the new phase starts at least 90
+engine cycles after the last one on the old phase, when that event has left
+the loop. The event periods in between start no event. Their event numbers
+are still counted, the transmit side sends idle frames in their place, one or
+two of them, and it moves its frames to the new phase after the last frame on
+the old one.
 
 4.3 Latency
 -----------
@@ -201,15 +234,67 @@ two event periods that follow the change.
 The first output bit of event e (output frame bit 0, on output lane 0) leaves
 the board exactly 210 link cycles after T(e), which is 840 UI or 1.5 µs. This
 holds at every occupancy, after every reset and after every loss and return
-of the reference.
+of the reference. T(e) is the start of frame bit 0 on lane 0 of the phase
+region, as its receiver samples it, less 4 A(r) UI.
 
-The receive aligner measures the position of frame bit 0 to the UI. The
-transmit edge clock divider can start on either of two edges of the 280 MHz
-clock after a lock, which moves the output word boundary by 2 UI against the
-bunch crossing. The board therefore measures the phase of every CLKDIVF in UI
-against a common 20 MHz marker (two bunch crossings, 7 link cycles) taken from
-the right reference PLL, and shifts the output stream by 0 to 3 UI ahead of
-the ODDRX2F so that the latency is 840 UI exactly.
+Each link-cycle clock (rx_sclk of each side and tx_sclk) is divided by a
+CLKDIVF from a 280 MHz edge clock whose edges meet the reference. A divider
+can start on either edge of its edge clock, so each link-cycle clock is known
+against the reference to 2 UI only. The engine clock may likewise start one
+VCO cycle (1 UI) off its programmed phase. No crossing between these clocks
+carries the latency. Every clock instead measures its own edges in board
+time, which is a reference period number from 0 to 17 (an event is 18
+reference periods) and the UI into that period, from 0 to 13.
+
+Board time is built from the three signals below.
+
+==================  =========================================================
+Signal              Source
+==================  =========================================================
+reference marker    CLKOS2 of each reference PLL, 40 MHz, rising 11 UI after
+                    the CLKOP edge that meets the reference. The rise starts
+                    a reference period.
+board cycle         count of engine cycles modulo 36 from the engine reset.
+                    After the reset the engine makes even cycles start on
+                    the engine edges that meet the reference, where it
+                    samples the right marker high.
+board toggle        changes at board cycle 0, which lies 3 UI into
+                    reference period 0
+==================  =========================================================
+
+Each link-cycle clock samples the marker of its own PLL (the left receive
+side the left PLL's, the right receive side and the transmit side the right
+PLL's). The marker period of 14 UI is 3.5 link cycles, so successive rises
+are seen alternately 3 and 4 cycles apart. A rise seen 4 cycles after the one
+before it was sampled 3 UI after it, and one seen 3 cycles after it was
+sampled 1 UI after it. This gives the UI of every edge within its reference
+period, and the board toggle gives the period number. Because the marker
+rises 11 UI after a reference edge, its edges lie 1 UI from every edge of a
+link-cycle clock of its own PLL and 3 UI from every engine edge, and a divider
+edge or an engine clock that starts one edge or one VCO cycle off changes
+which cycle sees a rise but not the board time found.
+
+Each receive side searches lane 0 of the region whose phase the engine asks
+for, with the sync search of the receive lanes. At the region's report it
+takes the board time of the cycle in which the pattern ended, adds the bit
+position of frame bit 0 and subtracts 4 UI when lane 0 is read from its
+delayed copy. This frame start goes to the engine with the region's number.
+The engine starts its events on the first engine edge at or after a fixed
+board time from it. The transmit side starts each output frame on the
+tx_sclk edge that lies 0 to 3 UI ahead of the frame start plus 840 UI less
+its pipeline, and its output lanes delay the stream by the remaining 0 to 3 UI
+ahead of the ODDRX2F. Since 840 UI is 60 reference periods, the output frame
+starts at the same UI of its reference period as the input frame, 6 periods
+later modulo 18.
+
+Board time depends on the marker phase and on the fixed delays of the sample
+paths, not on which edges the clocks started on. The marker must reach every
+sampling flip-flop within 1 UI of its nominal place against that clock's
+edges. The left reference PLL takes the reference through the primary clock
+network, so its marker and its edges lie later than the right PLL's by that
+network's delay. A phase region on the left side then gives an output that
+leaves earlier by that delay, rounded to the UI. It has not been measured,
+because the whole board has not been placed and routed.
 
 5 Receive Lanes and Region Receiver
 ===================================
@@ -691,24 +776,33 @@ No unit may grow by more than a tenth for this change.
 13 Latency Budget
 =================
 
-The budget below counts engine cycles from T(e), the event phase, and is the
-schedule that every unit is built to. The rows marked planned are targets until
+The budget below counts engine cycles from the event start, the engine's
+cycle 0, and is the schedule that every unit is built to. The event start
+falls on the first engine edge at or after T(e) + 9 UI (section 4.3), which is
+1.29 to 2.14 engine cycles (16.1 to 26.8 ns) after T(e), depending on where
+T(e) lies against the engine clock. The rows marked planned are targets until
 the unit's RTL gives its real depth.
 
 ======================================================  ======  ========  =======
 Step                                                    Cycles  Ends at   State
 ======================================================  ======  ========  =======
-Last region's frame ends (63 + 4 offset + 2 skew link)  39.4    39.4      fixed
-Gearbox, CRC result, elastic buffer crossing            3.6     43        planned
-Good-region mask applied, first seed                    1       44        planned
-Eight iterations, the last ending with its labels       47      90        built
-Constituent pass, 8 slots per cycle, and lane merge      17      107       built
+Last region's frame ends (63 + 4 offset + 2 skew link)  39.4    38.1      fixed
+Gearbox, CRC result, elastic buffer crossing            4.9     43        built
+Good-region mask applied, first seed                    1       44        built
+Eight iterations, the last ending with its labels       46      90        built
+Constituent pass, 8 slots per cycle, and lane merge     17      107       built
 Axis division and correction                            10      117       built
 Per-engine order and stitch result                      1       118       built
 Sorter, jet 0 written to the output buffer              1       119       built
-Crossing to tx_sclk and serializer                      2       121       planned
-First jet bit due (beat 3 after 210 link cycles)        1.7     121.7     fixed
+Jet 0 read by the framer, at the latest event start     0.4     119.4     built
+First jet bit leaves (beat 3, 852 UI after T(e))        0.2     119.6     fixed
 ======================================================  ======  ========  =======
+
+The last region's frame is counted from the earliest event start, and the
+read of jet 0 from the latest, so these are the tight cases at the two ends.
+The output frame leaves at a board time computed from T(e), not from the
+event start. No synchronizer latency lies between them, and the 0.86 engine
+cycles over which the event start can fall is the only variation.
 
 The stitch decision depends only on seed identities and owner masks, which are
 final when the loop ends, so it is formed during the constituent pass and adds
@@ -716,9 +810,17 @@ no latency. The sums word is due in beat 39, about 20 engine cycles after the
 first jet, so the sums are formed while the jets are sent. Odd events run in
 slot pair 1, two cycles after even events, and the pass starts at the odd
 events' time for both, so the engine's result is at D = 107 for every event.
-About 0.7 cycles of margin remain before the crossing. The
-wide-cone chain ends at cycle 80 and its pass at 95, so it meets the same
+The wide-cone chain ends at cycle 80 and its pass at 95, so it meets the same
 deadline.
+
+The margins at the two ends were found in simulation without routing delays.
+With the event start 14 UI after T(e), a board testbench run with a monitor
+of the output buffer read jet 0 7.14 ns after it was written, so at the
+latest start (15 UI) the margin is 5.36 ns. The receive testbench measured
+16.47 ns from the write of the latest region's last word to its read with the
+event start 28.3 ns after T(e), so at the earliest start (16.1 ns) that margin
+is 4.24 ns. Both are of the order of a distributed RAM write and the fabric
+routing on the device, and they have not been checked after routing.
 
 14 Clocks, Resets and Reference Loss
 ====================================

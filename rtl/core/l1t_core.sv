@@ -14,6 +14,8 @@ module l1t_core
   input  logic        engine_clk, engine_reset,
   input  logic        tx_sclk, tx_reset,
   output logic [3:0]  tx_data [8],
+  output logic [1:0]  tx_shift,
+  input  logic [1:0]  reference_marker,
   input  logic        eth_rx_clk, eth_rx_reset, eth_tx_clk, eth_tx_reset,
   input  logic [7:0]  rgmii_rx_data,
   input  logic [1:0]  rgmii_rx_ctl_ddr,
@@ -59,7 +61,7 @@ module l1t_core
   // ==========================================================================
   logic [1:0]                  event_tag;
   logic [REGIONS-1:0]          engine_retrain;
-  logic [REGIONS-1:0]          marker;
+  logic [REGIONS-1:0]          marker, report, first_report;
   logic [5:0]                  read_address;
   logic                        status_read_parity;
   logic [BUFFER_WORD_BITS-1:0] read_data [REGIONS];
@@ -112,6 +114,37 @@ module l1t_core
       .status_data     (status_data)
     );
 
+    // Frame start report, the marker or the first frame after alignment,
+    // both at beat 5 - A(r) and registered
+    logic       aligned_last;
+    logic [6:1] aligned_rise;
+    logic       first_frame, first_pulse, frame_report;
+
+    always_ff @(posedge rx_sclk[SIDE] or posedge rx_reset[SIDE])
+      if (rx_reset[SIDE]) begin
+        aligned_last <= 1'b0;
+        aligned_rise <= '0;
+        first_pulse  <= 1'b0;
+        frame_report <= 1'b0;
+      end else begin
+        aligned_last <= aligned;
+        aligned_rise <= {aligned_rise[5:1], aligned && !aligned_last};
+        first_pulse  <= first_frame;
+        frame_report <= marker[region] || first_frame;
+      end
+
+    assign report[region]       = frame_report;
+    assign first_report[region] = first_pulse;
+
+    always_comb begin
+      first_frame = 1'b0;
+      for (int tap = 0; tap < 3; tap++)
+        if (4 + tap - int'(arrival_offset[region]) >= 1)
+          first_frame |= aligned_rise[4 + tap - int'(arrival_offset[region])];
+        else
+          first_frame |= aligned && !aligned_last;
+    end
+
     elastic_buffer buffer (
       .write_clk          (rx_sclk[SIDE]),
       .word_write         (word_write),
@@ -129,6 +162,168 @@ module l1t_core
   end
 
   // ==========================================================================
+  // Frame starts in board time, in the receive clock of each side
+  // ==========================================================================
+  // Each side labels its cycles with the board time (reference period 0 to
+  // 17 and UI 0 to 13) from its own PLL's marker and the engine's board
+  // toggle, as the frame timer does for tx_sclk. It then finds lane 0's sync
+  // pattern, to the UI, for the region whose phase the engine asks for.
+  logic [1:0]      capture_toggle;
+  logic [1:0][2:0] capture_region;
+  logic [1:0][8:0] capture_time;
+  logic            board_toggle, phase_toggle, event_skip;
+  logic [2:0]      phase_region;
+  logic [8:0]      phase_time;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    localparam int FIRST = 3 * side;
+
+    // Board time, as in the frame timer
+    logic [2:0] marker_sample, toggle_sample;
+    logic [2:0] gap;
+    logic [4:0] period;
+    logic [3:0] fine;
+    logic [4:0] fine_step;
+    logic       rise, board_seen, label_valid, carry, flip;
+
+    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
+      if (rx_reset[side]) begin
+        marker_sample <= '0;
+        toggle_sample <= '0;
+      end else begin
+        marker_sample <= {marker_sample[1:0], reference_marker[side]};
+        toggle_sample <= {toggle_sample[1:0], board_toggle};
+      end
+
+    assign rise       = marker_sample[1] && !marker_sample[2];
+    assign board_seen = toggle_sample[1] != toggle_sample[2];
+    assign fine_step  = 5'(fine) + 5'd4;
+    assign carry      = fine_step >= 5'd14;
+
+    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
+      if (rx_reset[side]) begin
+        gap         <= '0;
+        period      <= '0;
+        fine        <= '0;
+        label_valid <= 1'b0;
+      end else begin
+        gap <= rise ? 3'd1 : gap == 3'd7 ? gap : gap + 3'd1;
+        if (rise)
+          fine <= gap == 3'd4 ? 4'd7 : 4'd5;
+        else
+          fine <= carry ? 4'(fine_step - 5'd14) : fine_step[3:0];
+        if (board_seen) begin
+          period      <= fine >= 4'd3 && fine <= 4'd9 ? '0 : 5'd1;
+          label_valid <= 1'b1;
+        end else if (carry)
+          period <= period == 5'd17 ? '0 : period + 1'b1;
+      end
+
+    // Region asked for, held for many events
+    logic [2:0] select_meta, select;
+    logic [1:0] local_region;
+    logic       on_side;
+
+    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
+      if (rx_reset[side]) begin
+        select_meta <= '0;
+        select      <= '0;
+      end else begin
+        select_meta <= phase_region;
+        select      <= select_meta;
+      end
+
+    assign on_side      = (select >= 3'd3) == 1'(side) && select < 3'd6;
+    assign local_region = 2'(select - 3'(FIRST));
+
+    // Sync pattern on lane 0 of that region, kept for seven cycles. The
+    // report comes 5 - A(r) cycles after the pattern, or 6 - A(r) for a lane
+    // 0 read from its delayed copy.
+    logic [3:0]      word, word_last, word_before;
+    logic [10:0]     window;
+    logic [3:0]      match;
+    logic [1:0]      offset;
+    logic [2:0]      arrival;
+    logic            report_last, report_rise, found;
+    logic [6:0][2:0] history;
+    logic [2:0]      near, far;
+
+    logic chosen_report;
+
+    always_comb begin
+      word          = rx_data[INPUT_LANES * FIRST];
+      arrival       = arrival_offset[FIRST];
+      chosen_report = report[FIRST];
+      for (int index = 1; index < 3; index++)
+        if (local_region == 2'(index)) begin
+          word          = rx_data[INPUT_LANES * (FIRST + index)];
+          arrival       = arrival_offset[FIRST + index];
+          chosen_report = report[FIRST + index];
+        end
+    end
+
+    assign report_rise = chosen_report && !report_last;
+
+    assign window = {word[2:0], word_last, word_before};
+
+    always_comb begin
+      offset = '0;
+      for (int candidate = 0; candidate < 4; candidate++)
+        match[candidate] = window[candidate +: 8] == SYNC_GROUPS;
+      for (int candidate = 3; candidate >= 0; candidate--)
+        if (match[candidate])
+          offset = 2'(candidate);
+    end
+
+    assign found = match != '0;
+    assign near  = history[5 - int'(arrival)];
+    assign far   = history[6 - int'(arrival)];
+
+    always_ff @(posedge rx_sclk[side]) begin
+      word_last   <= word;
+      word_before <= word_last;
+      history     <= {history[5:0], {found, offset}};
+      report_last <= chosen_report;
+    end
+
+    // Frame start = label + offset, less 4 UI for the delayed copy
+    logic [5:0] fine_sum;
+    logic       hit;
+
+    assign hit      = report_rise && on_side && label_valid && (near[2] || far[2]);
+    assign fine_sum = near[2] ? 6'(fine) + 6'(near[1:0]) : 6'(fine) + 6'(far[1:0]) - 6'd4;
+
+    logic       toggle;
+    logic [2:0] region_taken;
+    logic [8:0] time_taken;
+
+    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
+      if (rx_reset[side]) begin
+        toggle       <= 1'b0;
+        region_taken <= '0;
+        time_taken   <= '0;
+        flip         <= 1'b0;
+      end else begin
+        flip <= hit;
+        if (flip)
+          toggle <= !toggle;
+        if (hit) begin
+          region_taken <= select;
+          if (fine_sum[5])
+            time_taken <= {period == '0 ? 5'd17 : period - 1'b1, 4'(fine_sum + 6'd14)};
+          else if (fine_sum >= 6'd14)
+            time_taken <= {period == 5'd17 ? '0 : period + 1'b1, 4'(fine_sum - 6'd14)};
+          else
+            time_taken <= {period, fine_sum[3:0]};
+        end
+      end
+
+    assign capture_toggle[side] = toggle;
+    assign capture_region[side] = region_taken;
+    assign capture_time[side]   = time_taken;
+  end
+
+  // ==========================================================================
   // Event phase and halo router
   // ==========================================================================
   logic                          timer_locked, timer_started;
@@ -137,16 +332,27 @@ module l1t_core
   logic [1:0][REGIONS-1:0]       window_ok;
 
   event_timer phase (
-    .clk         (engine_clk),
-    .reset       (engine_reset),
-    .marker      (marker),
-    .event_tag   (event_tag),
-    .retrain     (engine_retrain),
-    .locked      (timer_locked),
-    .started     (timer_started),
-    .timer       (timer),
-    .event_count (event_count),
-    .window_ok   (window_ok)
+    .clk              (engine_clk),
+    .reset            (engine_reset),
+    .marker           (marker),
+    .event_tag        (event_tag),
+    .retrain          (engine_retrain),
+    .locked           (timer_locked),
+    .started          (timer_started),
+    .timer            (timer),
+    .event_count      (event_count),
+    .window_ok        (window_ok),
+    .exact_enable     (1'b1),
+    .first_report     (first_report),
+    .reference_marker (reference_marker[1]),
+    .capture_toggle   (capture_toggle),
+    .capture_region   (capture_region),
+    .capture_time     (capture_time),
+    .board_toggle     (board_toggle),
+    .event_skip       (event_skip),
+    .phase_region     (phase_region),
+    .phase_toggle     (phase_toggle),
+    .phase_time       (phase_time)
   );
 
   logic [REGIONS-1:0][BUFFER_WORD_BITS-1:0] router_read_data;
@@ -204,7 +410,7 @@ module l1t_core
   always_ff @(posedge engine_clk or posedge engine_reset)
     if (engine_reset)
       event_number <= '0;
-    else if (event_start)
+    else if (event_start || event_skip)
       event_number <= event_number + 1'b1;
 
   // ==========================================================================
@@ -281,15 +487,17 @@ module l1t_core
   logic [7:0] frame_number;
 
   frame_timer frames (
-    .engine_clk   (engine_clk),
-    .engine_reset (engine_reset),
-    .event_start  (event_start),
-    .event_number (event_number),
-    .tx_clk       (tx_sclk),
-    .tx_reset     (tx_reset),
-    .frame_start  (frame_start),
-    .frame_number (frame_number),
-    .idle_request (idle_request)
+    .board_toggle     (board_toggle),
+    .phase_toggle     (phase_toggle),
+    .phase_time       (phase_time),
+    .event_number     (event_number),
+    .tx_clk           (tx_sclk),
+    .tx_reset         (tx_reset),
+    .reference_marker (reference_marker[1]),
+    .frame_start      (frame_start),
+    .shift            (tx_shift),
+    .frame_number     (frame_number),
+    .idle_request     (idle_request)
   );
 
   output_framer framer (

@@ -23,7 +23,8 @@ module clock_plan (
   output logic       eth_tx_clk90,
   output logic       eth_tx_reset,
   output logic       eth_rx_reset,
-  output logic [3:0] pll_lock
+  output logic [3:0] pll_lock,
+  output logic [1:0] reference_marker
 );
 
   logic reference_global;
@@ -42,6 +43,12 @@ module clock_plan (
   // ---------------------------------------------------------------------------
   // PLLs
   // ---------------------------------------------------------------------------
+  // CLKOS2 of each reference PLL is a 40 MHz marker that rises 11 VCO cycles
+  // (UI) after the CLKOP edge that meets the reference. The fabric samples it
+  // as data, so its edges stay 1 UI from every link-cycle edge and 3 UI from
+  // every engine edge.
+  localparam int MARKER_CPHASE = 11;
+
   // Sites are fixed by BEL attributes because the LPF reader places ports
   // only. An edge clock synchronizer accepts the PLLs of its own side, and
   // the pin-fed PLLs must sit at the corners that their pins reach.
@@ -54,14 +61,18 @@ module clock_plan (
     .CLKOP_ENABLE ("ENABLED"),
     .CLKOP_DIV    (2),
     .CLKOP_CPHASE (0),
-    .CLKOP_FPHASE (0)
+    .CLKOP_FPHASE (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (14),
+    .CLKOS2_CPHASE (MARKER_CPHASE),
+    .CLKOS2_FPHASE (0)
   ) left_pll (
     .CLKI         (reference_global),
     .CLKFB        (left_feedback),
     .CLKINTFB     (left_feedback),
     .CLKOP        (left_edge),
     .CLKOS        (),
-    .CLKOS2       (),
+    .CLKOS2       (reference_marker[0]),
     .CLKOS3       (),
     .LOCK         (left_lock),
     .INTLOCK      (),
@@ -93,14 +104,18 @@ module clock_plan (
     .CLKOS_ENABLE ("ENABLED"),
     .CLKOS_DIV    (7),
     .CLKOS_CPHASE (0),
-    .CLKOS_FPHASE (0)
+    .CLKOS_FPHASE (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (14),
+    .CLKOS2_CPHASE (MARKER_CPHASE),
+    .CLKOS2_FPHASE (0)
   ) right_pll (
     .CLKI         (ref_clk),
     .CLKFB        (right_feedback),
     .CLKINTFB     (right_feedback),
     .CLKOP        (right_edge),
     .CLKOS        (engine_clk),
-    .CLKOS2       (),
+    .CLKOS2       (reference_marker[1]),
     .CLKOS3       (),
     .LOCK         (right_lock),
     .INTLOCK      (),

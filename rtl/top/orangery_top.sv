@@ -30,11 +30,13 @@ module orangery_top (
   logic        tx_eclk, tx_sclk, tx_gear_reset, tx_reset;
   logic        eth_tx_clk, eth_tx_clk90, eth_tx_reset, eth_rx_reset;
   logic [3:0]  pll_lock;
+  logic [1:0]  reference_marker;
   logic        fallback_request;
 
   logic [3:0]  rx_data [RX_LANES];
   logic [29:0] rx_delay_loadn, rx_delay_move, rx_delay_direction, rx_delay_cflag;
   logic [3:0]  tx_data [TX_LANES];
+  logic [1:0]  tx_shift;
 
   logic [7:0]  rgmii_rx_data, rgmii_tx_data;
   logic [1:0]  rgmii_rx_ctl_ddr, rgmii_tx_ctl_ddr;
@@ -65,7 +67,8 @@ module orangery_top (
     .eth_tx_clk90     (eth_tx_clk90),
     .eth_tx_reset     (eth_tx_reset),
     .eth_rx_reset     (eth_rx_reset),
-    .pll_lock         (pll_lock)
+    .pll_lock         (pll_lock),
+    .reference_marker (reference_marker)
   );
 
   // ---------------------------------------------------------------------------
@@ -93,6 +96,8 @@ module orangery_top (
       .eclk       (tx_eclk),
       .sclk       (tx_sclk),
       .gear_reset (tx_gear_reset),
+      .reset      (tx_reset),
+      .shift      (tx_shift),
       .data       (tx_data[lane]),
       .pad        (tx[lane])
     );
@@ -140,6 +145,8 @@ module orangery_top (
     .tx_sclk            (tx_sclk),
     .tx_reset           (tx_reset),
     .tx_data            (tx_data),
+    .tx_shift           (tx_shift),
+    .reference_marker   (reference_marker),
     .eth_rx_clk         (rgmii_rx_clk),
     .eth_rx_reset       (eth_rx_reset),
     .eth_tx_clk         (eth_tx_clk),

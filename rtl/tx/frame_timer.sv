@@ -1,110 +1,204 @@
 // ============================================================================
-// frame_timer.sv : output frame start and event number in tx_sclk
+// frame_timer.sv : output frame start, UI shift and event number
 // ============================================================================
 module frame_timer
   import l1t_pkg::*;
 #(
-  // Link cycles from an event's own toggle to its frame start, less the
-  // toggle's crossing. The value was set from the board testbench's
-  // measured latency of 840 UI.
-  parameter int FRAME_DELAY = 199
+  // Board time from a captured frame start to the output register that
+  // takes beat 0, in reference periods and UI, so that frame bit 0 leaves
+  // the pin 840 UI after the frame start
+  parameter int TARGET_PERIODS = 2,
+  parameter int TARGET_FINE    = 3,
+  // The event number sampled at a frame start is that of the event three
+  // periods later, as numbered at its start
+  parameter int NUMBER_LEAD    = 2
 ) (
-  input  logic       engine_clk,
-  input  logic       engine_reset,
-  input  logic       event_start,
-  // Number of the latest event started, which changes with event_start
+  // Engine domain, each stable for many cycles around its use
+  input  logic       board_toggle,
+  input  logic       phase_toggle,
+  input  logic [8:0] phase_time,
   input  logic [7:0] event_number,
 
   input  logic       tx_clk,
   input  logic       tx_reset,
+  input  logic       reference_marker,
   output logic       frame_start,
+  output logic [1:0] shift,
   output logic [7:0] frame_number,
   output logic       idle_request
 );
 
-  localparam int WHOLE_EVENTS = FRAME_DELAY / EVENT_LINK_CYCLES;
-  localparam int REMAINDER    = FRAME_DELAY % EVENT_LINK_CYCLES;
+  localparam int FINE_UI = 14;
+  localparam int PERIODS = 18;
 
   // ==========================================================================
-  // Engine side
+  // Board time
   // ==========================================================================
-  logic toggle;
-
-  always_ff @(posedge engine_clk or posedge engine_reset)
-    if (engine_reset)
-      toggle <= 1'b0;
-    else if (event_start)
-      toggle <= !toggle;
-
-  // ==========================================================================
-  // Transmit side
-  // ==========================================================================
-  // The number is held for a whole event period, so it is taken one cycle
-  // after the synchronized toggle edge without a synchronizer of its own.
-  logic [2:0] toggle_sync;
-  logic       seen, seen_late;
-  logic [7:0] latest;
+  // Each tx_sclk edge is labelled with its board time, a reference period
+  // (0 to 17) and the UI into it (0 to 13), as in the receive sides
+  logic [2:0] marker_sample, toggle_sample;
+  logic [2:0] gap;
+  logic [4:0] period;
+  logic [3:0] fine;
+  logic [4:0] fine_step;
+  logic       rise, board_seen, label_valid, carry;
 
   always_ff @(posedge tx_clk or posedge tx_reset)
     if (tx_reset) begin
-      toggle_sync <= '0;
-      seen_late   <= 1'b0;
+      marker_sample <= '0;
+      toggle_sample <= '0;
     end else begin
-      toggle_sync <= {toggle_sync[1:0], toggle};
-      seen_late   <= seen;
+      marker_sample <= {marker_sample[1:0], reference_marker};
+      toggle_sample <= {toggle_sample[1:0], board_toggle};
     end
 
-  assign seen = toggle_sync[2] ^ toggle_sync[1];
+  assign rise       = marker_sample[1] && !marker_sample[2];
+  assign board_seen = toggle_sample[1] != toggle_sample[2];
+  assign fine_step  = 5'(fine) + 5'd4;
+  assign carry      = fine_step >= 5'(FINE_UI);
+
+  // A marker rise seen four cycles after the last one was sampled 3 UI
+  // after the rise, and one seen three cycles after it 1 UI after it. The
+  // board cycle 0 edge of the engine lies 3 UI into period 0, so the period
+  // is set where the board toggle is seen. The labels run one cycle behind.
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) begin
+      gap         <= '0;
+      period      <= '0;
+      fine        <= '0;
+      label_valid <= 1'b0;
+    end else begin
+      gap <= rise ? 3'd1 : gap == 3'd7 ? gap : gap + 3'd1;
+      if (rise)
+        fine <= gap == 3'd4 ? 4'd7 : 4'd5;
+      else
+        fine <= carry ? 4'(fine_step - 5'(FINE_UI)) : fine_step[3:0];
+      if (board_seen) begin
+        period      <= fine >= 4'd3 && fine <= 4'd9 ? '0 : 5'd1;
+        label_valid <= 1'b1;
+      end else if (carry)
+        period <= period == 5'(PERIODS - 1) ? '0 : period + 1'b1;
+    end
+
+  // ==========================================================================
+  // Phase
+  // ==========================================================================
+  logic [2:0] phase_sample;
+  logic [1:0] first_frames;
+  logic       phase_seen, phase_known;
 
   always_ff @(posedge tx_clk or posedge tx_reset)
     if (tx_reset)
-      latest <= '0;
-    else if (seen_late)
-      latest <= event_number;
+      phase_sample <= '0;
+    else
+      phase_sample <= {phase_sample[1:0], phase_toggle};
 
-  // Frames run from the end of reset, so idle frames go out before the first
-  // event. Each detected toggle, every 63 link cycles, realigns the count.
-  logic [5:0] count;
-  logic [2:0] events_seen;
-  logic [6:0] quiet;
+  assign phase_seen = phase_sample[1] != phase_sample[2];
+
+  function automatic logic [8:0] target_of(input logic [8:0] frame_start_time);
+    logic [4:0] fine_value;
+    logic [5:0] period_value;
+    fine_value   = 5'(frame_start_time[3:0]) + 5'(TARGET_FINE);
+    period_value = 6'(frame_start_time[8:4]) + 6'(TARGET_PERIODS);
+    if (fine_value >= 5'(FINE_UI)) begin
+      fine_value   = fine_value - 5'(FINE_UI);
+      period_value = period_value + 6'd1;
+    end
+    if (period_value >= 6'(PERIODS))
+      period_value = period_value - 6'(PERIODS);
+    return {period_value[4:0], fine_value[3:0]};
+  endfunction
+
+  // phase_time was written a cycle before its toggle moved. The copy is
+  // kept by name, so that the crossing check finds its first stage.
+  (* keep *) logic [8:0] phase_copy;
 
   always_ff @(posedge tx_clk or posedge tx_reset)
     if (tx_reset) begin
-      count       <= '0;
-      events_seen <= '0;
-      quiet       <= '0;
-    end else begin
-      if (seen_late)
-        count <= 6'd1;
-      else
-        count <= (count == 6'(EVENT_LINK_CYCLES - 1)) ? '0 : count + 1'b1;
-
-      // Toggles that stop, as in an engine reset, return the output to idle
-      if (seen_late) begin
-        quiet <= '0;
-        if (events_seen != 3'(WHOLE_EVENTS + 1))
-          events_seen <= events_seen + 1'b1;
-      end else if (quiet == 7'(2 * EVENT_LINK_CYCLES))
-        events_seen <= '0;
-      else
-        quiet <= quiet + 1'b1;
+      phase_known <= 1'b0;
+      phase_copy  <= '0;
+    end else if (phase_seen) begin
+      phase_known <= 1'b1;
+      phase_copy  <= phase_time;
     end
 
-  // The core numbers an event when its status is ready at engine cycle 43,
-  // after the next event has started, so an event carries the number of the
-  // toggle that follows its own. Its frame starts after the toggle numbered
-  // two above it, which is WHOLE_EVENTS toggles after its own start.
+  // The target is registered a cycle after the copy and its bounds a cycle
+  // after that, so that no adder lies on the frame start's path
+  logic [4:0] target_period, target_before, target_high;
+  logic [3:0] target_fine, target_low;
+
+  always_ff @(posedge tx_clk) begin
+    {target_period, target_fine} <= target_of(phase_copy);
+    target_before <= target_period == '0 ? 5'(PERIODS - 1) : target_period - 1'b1;
+    target_low    <= target_fine >= 4'd3 ? target_fine - 4'd3 : '0;
+    target_high   <= 5'(target_fine) + 5'd11;
+  end
+
+  // ==========================================================================
+  // Frame start
+  // ==========================================================================
+  // The frame starts on the edge whose label lies 0 to 3 UI before the
+  // target, and the lanes delay the frame by the rest. A start that falls
+  // inside a running frame, as after a phase change, waits for the next.
+  logic       same_period, next_period, hit;
+  logic [1:0] distance;
+  logic [5:0] count;
+
+  assign same_period = period == target_period && fine >= target_low && fine <= target_fine;
+  assign next_period = period == target_before && 5'(fine) >= target_high;
+  assign distance    = target_fine[1:0] - fine[1:0] + (same_period ? 2'd0 : 2'd2);
+  assign hit         = phase_known && label_valid && (same_period || next_period);
+
+  // Frames run from the end of reset, so idle frames go out before the
+  // phase is known
   always_ff @(posedge tx_clk or posedge tx_reset)
     if (tx_reset) begin
-      frame_start  <= 1'b0;
+      count       <= '1;
+      frame_start <= 1'b0;
+      shift       <= '0;
+    end else begin
+      frame_start <= count == '1 && (!phase_known || hit);
+      if (count == '1 && (!phase_known || hit)) begin
+        count <= 6'd1;
+        if (hit)
+          shift <= distance;
+      end else if (count != '1)
+        count <= count == 6'(EVENT_LINK_CYCLES - 1) && !phase_known ? '1 : count + 1'b1;
+    end
+
+  // ==========================================================================
+  // Event number
+  // ==========================================================================
+  // The number changes once per event period, far from the frame start, so
+  // it is taken through two stages without a handshake
+  logic [7:0] number_meta, number_sync, number_last;
+  logic       advanced;
+
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) begin
+      number_meta <= '0;
+      number_sync <= '0;
+    end else begin
+      number_meta <= event_number;
+      number_sync <= number_meta;
+    end
+
+  assign advanced = number_sync == number_last + 1'b1;
+
+  // The first events on a new phase miss their first words, so the first
+  // three frames stay idle
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) begin
+      number_last  <= '0;
       frame_number <= '0;
       idle_request <= 1'b1;
-    end else begin
-      frame_start <= count == 6'(REMAINDER);
-      if (count == 6'(REMAINDER)) begin
-        frame_number <= latest - 8'(WHOLE_EVENTS - 1);
-        idle_request <= events_seen <= 3'(WHOLE_EVENTS);
-      end
+      first_frames <= '0;
+    end else if (count == '1 && (!phase_known || hit)) begin
+      number_last  <= number_sync;
+      frame_number <= number_sync - 8'(NUMBER_LEAD);
+      idle_request <= !(phase_known && advanced && first_frames == 2'd3);
+      if (phase_known && first_frames != 2'd3)
+        first_frames <= first_frames + 1'b1;
     end
 
 endmodule

@@ -98,6 +98,13 @@ case $mode in
         --crc-error 5:20 --time-limit-us 5000 +ehxplll_late=2"
       "half_ui_phase|--random 60 --seed 4 --input-phase-ps 893 --tolerance-ui 0.55
         --time-limit-us 4000"
+      "tx_edge_1|--random 60 --seed 5 --offsets 1,1,0,2,1,2 --time-limit-us 4000 +tx_start_edge=1"
+      "left_edge_1_late|--random 60 --seed 6 --osc-phase-ps 31000 --time-limit-us 4000
+        +left_start_edge=1 +ehxplll_late=2"
+      "right_phase_region|--random 60 --seed 7 --silent 0,1,2 --offsets 0,0,0,2,1,2
+        --time-limit-us 4000 +right_start_edge=1 +tx_start_edge=1"
+      "mistimed_first|--random 60 --seed 8 --offsets 0,1,1,0,1,0 --mistimed 0:6 --first-region 0:40
+        --phase-changes 3 --print-latency --time-limit-us 6000"
     ) ;;
 esac
 
@@ -113,7 +120,7 @@ for run in "${runs[@]}"; do
   status=0
   timeout 3000 "$build/obj/top_tb" "${arguments[@]}" +verilator+seed+7 >"$log" 2>&1 || status=$?
   echo "== $name ($((SECONDS - start)) s, log $log)"
-  grep -E '^(FAIL|training|recovery|latency|frames|events|board reset|simulated)' "$log" |
+  grep -E '^(FAIL|training|recovery|phase|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
     head -40 | cut -c1-240 || true
 
   summary=$(tail -1 "$log")

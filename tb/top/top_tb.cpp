@@ -12,6 +12,7 @@
 #include "l1t/model.hpp"
 
 #include <algorithm>
+#include <bitset>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -44,6 +45,13 @@ struct Options {
     Time input_phase   = 0;      // reference lane edges after the sampling grid
     double osc_ppm     = 50.0;
     Time osc_phase     = 7000;
+
+    int mistimed_region = -1;
+    int mistimed_cycles = 0;
+    int first_region = -1;
+    double quiet_until_us = 0.0;
+    int phase_changes = 0;
+    std::bitset<l1t::kRegions> silent;
 
     int crc_region = -1;
     int crc_at     = 0;
@@ -138,6 +146,25 @@ Options parse_options(int argc, char **argv) {
                 options.lost_frames = std::stoi(value.substr(second + 1));
             }
             else if (name == "--board-reset")       options.reset_at = std::stoi(value);
+            else if (name == "--mistimed") {
+                options.mistimed_region = std::stoi(value.substr(0, value.find(':')));
+                options.mistimed_cycles = std::stoi(value.substr(value.find(':') + 1));
+            }
+            else if (name == "--first-region") {
+                options.first_region = std::stoi(value.substr(0, value.find(':')));
+                options.quiet_until_us = std::stod(value.substr(value.find(':') + 1));
+            }
+            else if (name == "--phase-changes")     options.phase_changes = std::stoi(value);
+            else if (name == "--silent") {
+                for (size_t position = 0; position < value.size();) {
+                    const size_t comma = value.find(',', position);
+                    const int region = std::stoi(value.substr(position, comma - position));
+                    if (region < 0 || region >= l1t::kRegions)
+                        usage("--silent names regions from 0 to 5");
+                    options.silent.set(size_t(region));
+                    position = comma == std::string::npos ? value.size() : comma + 1;
+                }
+            }
             else if (name == "--tolerance-ui")      options.tolerance_ui = std::stod(value);
             else if (name == "--time-limit-us")     options.time_limit_us = std::stod(value);
             else if (name == "--recovery-limit-us") options.recovery_limit_us = std::stod(value);
@@ -148,6 +175,10 @@ Options parse_options(int argc, char **argv) {
     }
     if (options.crc_region >= l1t::kRegions || options.lost_lane >= kInputLanes)
         usage("error injection names a region or lane that does not exist");
+    if (options.mistimed_region >= l1t::kRegions || options.first_region >= l1t::kRegions)
+        usage("--mistimed and --first-region name a region from 0 to 5");
+    if (options.mistimed_region >= 0 && (options.mistimed_cycles < 4 || options.mistimed_cycles > 20))
+        usage("a mistimed region lies 4 to 20 link cycles outside the others");
     if (options.max_skew < 0 || options.max_skew > 2381)
         usage("lane skew is limited to a third of a link cycle (2,381 ps)");
     if (options.input_phase < 0 || options.input_phase >= ui_time(1))
@@ -212,9 +243,19 @@ void encode_frames(const l1t::EventRecord *record, int64_t slot, SlotPlan &plan)
 // to show the region aligned and good.
 class Scenario {
 public:
-    Scenario(const Options &options, std::vector<Event> events, Time input_start, Time reference_lane)
+    Scenario(const Options &options, std::vector<Event> events, Time input_start,
+             const std::array<Time, l1t::kRegions> &region_starts, int expected_region)
         : options_(options), events_(std::move(events)), filler_(options.seed + 1, l1t::EventMix::link_states),
-          input_start_(input_start), reference_lane_(reference_lane) {}
+          input_start_(input_start), region_starts_(region_starts), reference_(expected_region) {
+        for (int region = 0; region < l1t::kRegions; ++region)
+            if (absent(region))
+                watch_[region].recovered = true;
+    }
+
+    // A mistimed or silent region is never used and must be flagged bad
+    bool absent(int region) const {
+        return region == options_.mistimed_region || options_.silent[size_t(region)];
+    }
 
     // ------------------------------------------------------------------------
     // Input side
@@ -250,6 +291,16 @@ public:
         encode_frames(record, slot, plan);
         if (phase_ == Phase::running)
             inject(step, slot, plan);
+
+        // Regions other than the first send nothing until the quiet time
+        // ends, and silent regions never send
+        const bool quiet = options_.first_region >= 0 &&
+                           input_start_ + slot * kFramePs < Time(options_.quiet_until_us * 1e6);
+        for (int lane = 0; lane < kInputLanes; ++lane) {
+            const int region = lane / kRegionLanes;
+            if (options_.silent[size_t(region)] || quiet && region != options_.first_region)
+                plan.stuck[lane] = true;
+        }
         return plan;
     }
 
@@ -259,6 +310,9 @@ public:
             reset_assert_ = -1;
             reset_time_ = now;
             resumed_ = false;
+            phase_moves_ = 0;
+            last_data_slot_ = -1;
+            last_earlier_slot_ = -1;
             level = false;
             return true;
         }
@@ -307,7 +361,7 @@ public:
     }
 
     void on_fault(Time now, const std::string &what) {
-        if (resumed_)
+        if (resumed_ && !moving())
             fail(now, what);
         else
             ++excused_faults_;
@@ -431,7 +485,24 @@ private:
     // ------------------------------------------------------------------------
     // Timing
     // ------------------------------------------------------------------------
-    Time reference_time(int64_t slot) const { return reference_lane_ + slot * kFramePs; }
+    Time reference_time(int64_t slot) const { return region_starts_[size_t(reference_)] + slot * kFramePs; }
+
+    // Region whose lane 0 a frame follows by 840 UI, or -1
+    int region_followed(Time start, int64_t slot) const {
+        int best = -1;
+        double best_error = options_.tolerance_ui;
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            if (absent(region))
+                continue;
+            const double error = std::fabs(to_ui(start - region_starts_[size_t(region)] - slot * kFramePs) - kLatencyUi);
+            if (error <= best_error) {
+                best = region;
+                best_error = error;
+            }
+        }
+        return best;
+    }
+
     Time expected_output(int64_t slot) const { return reference_time(slot) + ui_time(kLatencyUi); }
 
     int64_t slot_of(Time start) const {
@@ -441,8 +512,13 @@ private:
 
     // A frame that a reset cut short is lost as well
     bool excused(Time start) const {
-        return start + kFramePs > reset_time_ && (!resumed_ || start < resume_time_);
+        return moving() || start + kFramePs >= reset_time_ && (!resumed_ || start < resume_time_);
     }
+
+    // Until every region is back after a start or reset, the board may move
+    // its phase as regions align, so breaks in the frame stream are counted
+    // and not failed, and the phase region is taken from each data frame
+    bool moving() const { return resumed_ && !all_recovered(); }
 
     // ------------------------------------------------------------------------
     // Reserved pairs
@@ -494,8 +570,29 @@ private:
 
     void data_frame(const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded) {
         const int64_t slot = slot_of(frame.start);
+        if (!resumed_ || moving()) {
+            const int followed = region_followed(frame.start, slot);
+            if (followed < 0) {
+                // A frame on the phase of a mistimed region is not checked
+                if (options_.mistimed_region >= 0) {
+                    ++earlier_phase_frames_;
+                    last_earlier_slot_ = slot;
+                    return;
+                }
+            } else if (followed != reference_ || !resumed_) {
+                if (resumed_ || last_earlier_slot_ >= 0)
+                    phase_moved(frame.start, slot, followed);
+                reference_ = followed;
+                char line[120];
+                std::snprintf(line, sizeof line, "phase region: %d from %.1f us", reference_, to_us(frame.start));
+                recoveries_.push_back(line);
+            }
+        }
         if (slot < observed_ || plans_.find(slot) == plans_.end()) {
-            fail(frame.start, "data frame matches no event period (period " + std::to_string(slot) + ")");
+            if (excused(frame.start))
+                ++excused_faults_;
+            else
+                fail(frame.start, "data frame matches no event period (period " + std::to_string(slot) + ")");
             return;
         }
         while (observed_ < slot) {
@@ -504,12 +601,41 @@ private:
         }
         ++observed_;
         ++data_frames_;
+        last_data_slot_ = slot;
         if (!resumed_) {
             resumed_ = true;
             resume_time_ = frame.start;
             last_number_slot_ = -1;
         }
         resolve(slot, frame, decoded);
+    }
+
+    // A change of phase region: at most --phase-changes of them per start
+    // or reset, and at most two event periods without a data frame
+    void phase_moved(Time start, int64_t slot, int region) {
+        const int64_t last = std::max(last_data_slot_, last_earlier_slot_);
+        const bool from_mistimed = last_earlier_slot_ > last_data_slot_;
+        ++phase_moves_;
+        last_number_slot_ = -1;
+        char line[240];
+        if (from_mistimed)
+            std::snprintf(line, sizeof line,
+                          "phase change: mistimed region %d (%d frames) to %d, %lld periods without data before period %lld",
+                          options_.mistimed_region, earlier_phase_frames_, region, (long long)(slot - last - 1),
+                          (long long)slot);
+        else
+            std::snprintf(line, sizeof line, "phase change: region %d to %d, %lld periods without data before period %lld",
+                          reference_, region, (long long)(slot - last - 1), (long long)slot);
+        recoveries_.push_back(line);
+        if (slot - last - 1 > 2)
+            fail(start, std::string(line) + ", more than two");
+        if (phase_moves_ > options_.phase_changes)
+            fail(start, std::string(line) + ", more than " + std::to_string(options_.phase_changes) +
+                            " changes since the last start");
+        for (int64_t skipped = observed_; skipped < slot; ++skipped)
+            plans_.erase(skipped);
+        observed_ = std::max(observed_, slot);
+        last_earlier_slot_ = -1;
     }
 
     void resolve_missing(int64_t slot) {
@@ -530,8 +656,10 @@ private:
         if (due < reset_time_ || reset_applied_ == reset_time_)
             return;
         reset_applied_ = reset_time_;
-        for (RegionWatch &watch : watch_) {
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            RegionWatch &watch = watch_[region];
             watch = RegionWatch{};
+            watch.recovered = absent(region);
             watch.disturbed_at = reset_time_;
             watch.cause = reset_time_ > 0 ? "board reset" : "start-up";
         }
@@ -580,7 +708,12 @@ private:
             const bool is_aligned = aligned >> region & 1;
             l1t::LinkState &link = event.links[region];
 
-            if (plan.fault[region] != Fault::none) {
+            if (absent(region)) {
+                if (!is_bad)
+                    problems.push_back("unused region " + std::to_string(region) + " not flagged bad");
+                link.aligned = is_aligned;
+                link.link_error = is_bad;
+            } else if (plan.fault[region] != Fault::none) {
                 if (!is_bad)
                     problems.push_back("region " + std::to_string(region) + " not flagged bad after its injected fault");
                 if (watch.recovered || !watch.needs_retrain) {
@@ -702,7 +835,8 @@ private:
     l1t::EventGenerator filler_;
     l1t::Settings settings_;
     Time input_start_;
-    Time reference_lane_;
+    std::array<Time, l1t::kRegions> region_starts_;
+    int reference_;
 
     Phase phase_ = Phase::training;
     std::map<int64_t, SlotPlan> plans_;
@@ -717,6 +851,10 @@ private:
     Time reset_assert_ = -1, reset_release_ = -1;
     Time reset_time_ = 0, reset_applied_ = -1, release_time_ = 0, first_release_ = -1;
     bool resumed_ = false;
+    int64_t last_earlier_slot_ = -1;
+    int64_t last_data_slot_ = -1;
+    int earlier_phase_frames_ = 0;
+    int phase_moves_ = 0;
     Time resume_time_ = 0;
     Time trained_at_ = -1;
     int64_t last_number_slot_ = -1;
@@ -751,22 +889,65 @@ struct Clock {
 // ============================================================================
 // Lane setup
 // ============================================================================
+// Arrival of each region in link cycles, the mistimed one included
+std::array<int, l1t::kRegions> arrivals(const Options &options) {
+    std::array<int, l1t::kRegions> cycles = options.offsets;
+    if (options.mistimed_region >= 0)
+        cycles[options.mistimed_region] += options.mistimed_cycles;
+    return cycles;
+}
+
+// The board's rule (specification 4.2): the region with the most regions
+// within 2 link cycles of its own arrival gives the phase, ties to the lower
+// number. The bench accepts only arrivals where the rule cannot depend on
+// lane skew or clock phase, every region within one link cycle of the
+// chosen one or at least four away.
+int reference_region(const Options &options) {
+    const std::array<int, l1t::kRegions> cycles = arrivals(options);
+    int best = 0, best_count = 0;
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        if (options.silent[size_t(region)])
+            continue;
+        int count = 0;
+        for (int other = 0; other < l1t::kRegions; ++other)
+            count += !options.silent[size_t(other)] && std::abs(cycles[other] - cycles[region]) <= 2;
+        if (count > best_count) {
+            best = region;
+            best_count = count;
+        }
+    }
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        if (options.silent[size_t(region)])
+            continue;
+        const int apart = std::abs(cycles[region] - cycles[best]);
+        if (apart > 1 && apart < 4)
+            usage("region " + std::to_string(region) + " lies " + std::to_string(apart) +
+                  " link cycles from the phase region " + std::to_string(best) + ", where the rule is not exact");
+        if (apart >= 4 && region != options.mistimed_region)
+            usage("region " + std::to_string(region) + " lies outside the window and is not the mistimed region");
+    }
+    if (options.mistimed_region == best)
+        usage("the mistimed region would give the phase");
+    return best;
+}
+
 LaneSetup lane_setup(const Options &options) {
     LaneSetup setup;
-    setup.offset_cycles = options.offsets;
+    setup.offset_cycles = arrivals(options);
     setup.drift_step = options.drift_step;
     setup.drift_limit = options.drift_limit;
     l1t::Random random(options.seed * 7919 + 13);
     for (int lane = 0; lane < kInputLanes; ++lane)
         setup.skew[lane] = options.max_skew > 0 ? random.integer(0, int(options.max_skew)) : 0;
 
-    // The reference lane's skew sets its phase against the UI grid
-    setup.skew[0] = options.input_phase;
+    // Lane 0 of any region can carry the latency reference, so its skew sets
+    // its phase against the UI grid and it never drifts
+    for (int region = 0; region < l1t::kRegions; ++region)
+        setup.skew[kRegionLanes * region] = options.input_phase;
 
-    // Lane 0 of region 0 carries the latency reference and never drifts
-    for (int chosen = 0; chosen < std::min(options.drifting_lanes, kInputLanes - 1);) {
+    for (int chosen = 0; chosen < std::min(options.drifting_lanes, kInputLanes - l1t::kRegions);) {
         const int lane = random.integer(1, kInputLanes - 1);
-        if (!setup.drifting[lane]) {
+        if (lane % kRegionLanes != 0 && !setup.drifting[lane]) {
             setup.drifting[lane] = true;
             ++chosen;
         }
@@ -774,13 +955,6 @@ LaneSetup lane_setup(const Options &options) {
     return setup;
 }
 
-// Region 0 gives the event phase when every other region lies within one
-// link cycle of it, whatever the skew does to the measured starts.
-void check_offsets(const Options &options) {
-    for (int region = 1; region < l1t::kRegions; ++region)
-        if (std::abs(options.offsets[region] - options.offsets[0]) > 1)
-            usage("every arrival offset must lie within one link cycle of region 0's");
-}
 
 }  // namespace
 }  // namespace toptb
@@ -796,7 +970,7 @@ int main(int argc, char **argv) {
     context->randReset(2);
 
     const Options options = parse_options(argc, argv);
-    check_offsets(options);
+    const int phase_region = reference_region(options);
 
     std::vector<Event> events;
     try {
@@ -813,9 +987,13 @@ int main(int argc, char **argv) {
     const Time release = 2000000;
     const Time input_start = 40 * 2 * kRefHalfPs;
     const LaneSetup setup = lane_setup(options);
+    std::array<Time, l1t::kRegions> region_starts{};
+    for (int region = 0; region < l1t::kRegions; ++region)
+        region_starts[size_t(region)] = input_start + ui_time(4 * setup.offset_cycles[region]) +
+                                        setup.skew[kRegionLanes * region];
+    const Time reference_start = region_starts[size_t(phase_region)];
 
-    Scenario scenario(options, std::move(events), input_start,
-                      input_start + ui_time(4 * options.offsets[0]) + setup.skew[0]);
+    Scenario scenario(options, std::move(events), input_start, region_starts, phase_region);
     scenario.start(release);
     InputLanes inputs([&](int64_t slot) -> const SlotPlan & { return scenario.plan(slot); },
                       input_start, setup);
@@ -830,9 +1008,9 @@ int main(int argc, char **argv) {
     OutputLanes outputs([&](const OutputLanes::Frame &frame) { scenario.on_frame(frame); },
                         [&](const std::string &what) { scenario.on_fault(now, what); });
 
-    std::printf("inputs from %.3f us, first reference bit at %lld ps, offsets", to_us(input_start),
-                (long long)(input_start + ui_time(4 * options.offsets[0]) + setup.skew[0]));
-    for (int offset : options.offsets)
+    std::printf("inputs from %.3f us, phase region %d, first reference bit at %lld ps, arrivals", to_us(input_start),
+                phase_region, (long long)reference_start);
+    for (int offset : setup.offset_cycles)
         std::printf(" %d", offset);
     std::printf(", %zu drifting lanes\n", setup.drifting.count());
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// top_tb.sv : board top with the PHY management pull-up
+// top_tb.sv : board top, PHY pull-up, divider edges and phases
 // ============================================================================
 module top_tb (
   input  logic        ref_clk,
@@ -39,5 +39,61 @@ module top_tb (
     .phy_mdio      (phy_mdio),
     .phy_reset_n   (phy_reset_n)
   );
+
+  // ==========================================================================
+  // Divider start edges
+  // ==========================================================================
+  // The CLKDIVF model reads one start edge for every instance. These
+  // plusargs set each divider's own edge after the models have read theirs,
+  // before any divider is released.
+  initial begin
+    int start_edge;
+    #1;
+    if ($value$plusargs("left_start_edge=%d", start_edge))
+      board.clocks.g_rx_side[0].divider.start_edge = start_edge;
+    if ($value$plusargs("right_start_edge=%d", start_edge))
+      board.clocks.g_rx_side[1].divider.start_edge = start_edge;
+    if ($value$plusargs("tx_start_edge=%d", start_edge))
+      board.clocks.tx_divider.start_edge = start_edge;
+  end
+
+  // ==========================================================================
+  // Clock phases
+  // ==========================================================================
+  // Rising edges in UI after the last even reference edge, modulo 4 for the
+  // link-cycle clocks and modulo 7 for the engine clock, printed on change
+  localparam real UI = 50.0 / 28.0;
+
+  function automatic int phase_of(input realtime now, input int period);
+    real ui;
+    ui = (now - 50.0 * $floor(now / 50.0)) / UI;
+    return int'($floor(ui + 0.5)) % period;
+  endfunction
+
+  int left_phase = -1, right_phase = -1, tx_phase = -1, engine_phase = -1;
+
+  always @(posedge board.rx_sclk[0])
+    if (phase_of($realtime, 4) != left_phase) begin
+      left_phase = phase_of($realtime, 4);
+      $display("clock phase at %.3f us: rx_sclk[0] %0d UI", $realtime / 1000.0, left_phase);
+    end
+
+  always @(posedge board.rx_sclk[1])
+    if (phase_of($realtime, 4) != right_phase) begin
+      right_phase = phase_of($realtime, 4);
+      $display("clock phase at %.3f us: rx_sclk[1] %0d UI", $realtime / 1000.0, right_phase);
+    end
+
+  always @(posedge board.tx_sclk)
+    if (phase_of($realtime, 4) != tx_phase) begin
+      tx_phase = phase_of($realtime, 4);
+      $display("clock phase at %.3f us: tx_sclk %0d UI", $realtime / 1000.0, tx_phase);
+    end
+
+  always @(posedge board.engine_clk)
+    if (phase_of($realtime, 7) != engine_phase) begin
+      engine_phase = phase_of($realtime, 7);
+      $display("clock phase at %.3f us: engine_clk %0d UI", $realtime / 1000.0, engine_phase);
+    end
 
 endmodule

@@ -10,6 +10,8 @@ module l1t_core (
   input  logic        engine_clk, engine_reset,
   input  logic        tx_sclk, tx_reset,
   output logic [3:0]  tx_data [8],
+  output logic [1:0]  tx_shift,
+  input  logic [1:0]  reference_marker,
   input  logic        eth_rx_clk, eth_rx_reset, eth_tx_clk, eth_tx_reset,
   input  logic [7:0]  rgmii_rx_data, input logic [1:0] rgmii_rx_ctl_ddr,
   output logic [7:0]  rgmii_tx_data, output logic [1:0] rgmii_tx_ctl_ddr,
@@ -86,12 +88,14 @@ module l1t_core (
       tx_sync  <= '{default: '{default: '0}};
       tx_count <= '0;
       tx_data  <= '{default: '0};
+      tx_shift <= '0;
     end else begin
       tx_sync[0] <= '{side_fold[0], side_fold[1], engine_fold};
       tx_sync[1] <= tx_sync[0];
       tx_count   <= tx_count + 1'b1;
       for (int lane = 0; lane < 8; lane++)
         tx_data[lane] <= tx_sync[1][lane % 3] ^ (tx_count + 4'(lane));
+      tx_shift   <= reference_marker;
     end
 
   // ---------------------------------------------------------------------------
