@@ -225,16 +225,21 @@ SEED        ?= 1
 PNR_TIMEOUT := 21600
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 
+# Neither router finished on a placement that filled 96 % of the logic slices,
+# so a placement above SLICE_LIMIT percent stops the run before routing.
+SLICE_LIMIT := 85
+
 pnr: $(SYNTH_JSON)
 	@$(call need,nextpnr-ecp5); $(call input,$(LPF))
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/result
 	status=0
-	PLACEMENT_DUMP=$(PNR_DIR)/placed.json $(RUN) -t $(PNR_TIMEOUT) -e 'Device utilisation' $(PNR_DIR)/log -- \
+	PLACEMENT_DUMP=$(PNR_DIR)/placed.json SLICE_LIMIT=$(SLICE_LIMIT) $(RUN) -t $(PNR_TIMEOUT) -e 'Device utilisation' $(PNR_DIR)/log -- \
 	    nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --threads 1 --seed $(SEED) \
 	    --pre-route flow/dump_placement.py \
 	    --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/orangery.config \
 	    || status=$$?
+	python3 tools/slice_fill.py --limit $(SLICE_LIMIT) $(PNR_DIR)/placed.json | tee $(PNR_DIR)/slices.txt || status=1
 	python3 tools/report_pnr.py --log $(PNR_DIR)/log --default-mhz 12 $(PNR_DIR)/report.json \
 	    | tee $(PNR_DIR)/summary.txt || status=1
 	[ $$status -eq 0 ] && echo pass > $(PNR_DIR)/result || echo fail > $(PNR_DIR)/result
