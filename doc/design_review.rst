@@ -134,7 +134,9 @@ specification and the test is planned.
      - high
      - The phase is taken from the largest group of regions that agree and
        retaken when a larger group disagrees (4.2).
-     - Not built. The first receiver takes the phase from region 0.
+     - Built (event_timer). Long board testbench run mistimed_first, in
+       which the mistimed region 0 aligns first and the phase moves to region
+       4 (passing, 44c43b1).
    * - DR15
      - The transmit divider can start on either edge of the 280 MHz clock, so
        the output moves by 2 UI from one lock to the next while a count in
@@ -142,8 +144,11 @@ specification and the test is planned.
      - high
      - Latency defined as 840 UI. Divider phases measured against a common 20
        MHz marker and the output shifted by 0 to 3 UI (4.3).
-     - Not built. The long board testbench fails at 836 UI with the divider
-       on its other edge and at 830 UI after a board reset (open).
+     - Built (board-time marker from CLKOS2 of both reference PLLs, 0 to 3 UI
+       shift in the transmit lanes). The long board testbench runs with the
+       divider edges, the engine clock phase and the phase region moved keep
+       every frame at 840 UI (passing, 44c43b1). Its files run, with a board
+       reset, fails on region 2 staying bad (open).
    * - DR16
      - A CRC error is known only after the first seed is chosen, so a corrupt
        candidate copied into a neighbour's halo removes a real jet there.
@@ -201,8 +206,9 @@ specification and the test is planned.
      - high
      - The framer reads every word one link cycle later, 8.0 ns after the
        write at the default phases (interface 3.6, C23).
-     - Crossing check in CI (passing); board testbench probe, default phases
-       only (open with DR15).
+     - Crossing check in CI (passing). With the output frame placed on board
+       time, jet 0 is sampled 5.36 ns after its write at the latest event
+       start, in simulation without routing delays (open until routed).
    * - DR23
      - A delayed copy of host request 1 that arrives after request 2 has been
        carried out differs from the last identifier, so it is carried out a

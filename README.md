@@ -56,7 +56,7 @@ model that it ran. Targets are those of the requirements.
 | Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
 | Unit testbenches against the model | met | engine, receive path, back end, host pass | make sim, c1744ef |
 | Every jet, sum and status word bit-exact at the pins | met in simulation | 2,059 events, CRC error and lost lane included | tb/top short, c1744ef |
-| First output bit 840 UI (1.5 µs) after the first input bit | met at the default clock phases only | 840.000 UI on 2,073 frames; the long run fails at other phases | tb/top, c1744ef |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840.000 UI on every frame of the short run and of the eight long runs (the files run fails on region 2, known issue 2) | tb/top short and long, 44c43b1 |
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, c1744ef |
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 8212819 |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 206 endpoints in 30 rows | make check-crossings, c1744ef |
@@ -78,22 +78,23 @@ here too.
    slices must go (lane slot RAM, pass accumulators, flip-flops added by the
    area passes), so no routed Fmax, hold figure or crossing bound exists
    (runs/2026-12-21-full-pnr.md).
-2. The long board testbench fails (`make sim-long`, tb/top long: 176 passed,
-   7,036 failed at b78cf9f). Frames leave at 836 UI when the transmit divider
-   starts on its other edge or the engine clock starts one VCO cycle late,
-   and at 830 UI after a board reset. The event phase crosses from rx_sclk
-   into the engine domain and from there into tx_sclk through synchronizers,
-   and each crossing and the divider start edge move the output by a
-   phase-dependent amount. The divider phase measurement and the 0 to 3 UI
-   output shift of specification 4.3 (review finding DR15) are not built. The
-   latency is exact only at the primitive models' default phases.
-3. The output buffer crossing (interface 3.6, C23) has 8.0 ns from the write
-   of jet 0 to its sample at the default phases, and was negative at the
-   phases of issue 2 before the framer change. It is safe only once issue 2
-   is fixed.
-4. The event phase is taken from region 0 and held. The majority rule of
-   specification 4.2 (DR14) is not built, so the board does not start unless
-   region 0 aligns.
+2. The long board testbench fails in its files run (`make tb-long-top` at
+   44c43b1: 471 passed, 524 failed). After the board reset at 935.8 us every
+   region retrains, but from 1,862.8 us region 2 is flagged bad in every event
+   while the model expects it to run, and it does not recover. The seven runs
+   that move the divider edges, the engine clock phase and the phase region
+   pass with every frame at 840 UI.
+3. The crossings read on a fixed schedule have small margins in simulation
+   without routing delays: 4.24 ns from the write of the latest region's last
+   word to its read at the earliest event start (C19), and 5.36 ns from the
+   write of jet 0 to its sample at the latest start (C23). Both are of the
+   order of a distributed RAM write and the fabric routing, and have no routed
+   bound yet.
+4. The event phase follows the largest group of agreeing regions (DR14), but
+   which region reports first within a group depends on the order in which
+   the regions align, and the halo router takes its aligned flags from tags
+   that can be one event old. The lane-0 sync search of each receive side
+   repeats the search of the region receivers (about 60 LUT4).
 5. The back end reaches 106.9 MHz out of context on seed 1 against 107 MHz,
    on a path in the axis unit (zero count into the reciprocal EBR address,
    9.35 ns). Seed 2 reaches 112.9 MHz.
