@@ -37,16 +37,6 @@ module axis_correct
   localparam int LATENCY    = 6;
   localparam int PHI_OFFSET = 240 * REGION - 184;
 
-  // Fields that are first used one cycle after issue
-  typedef struct packed {
-    logic               valid;
-    logic        [6:0]  seed_slot;
-    logic signed [32:0] sum_eta;
-    logic        [30:0] sum_u;
-  } weights_t;
-
-  localparam int WEIGHT_BITS = $bits(weights_t);
-
   // A comparison with a constant is built from gates, because Yosys would map
   // it to a carry chain of more cells than the few LUTs it needs
   function automatic logic at_least(input logic [14:0] value, input logic [14:0] limit);
@@ -59,22 +49,9 @@ module axis_correct
   // Issue control
   // ==========================================================================
   // Step s of an event is issued in cycle D + s, where D is the jets_valid
-  // cycle, and issuing[s] and load[l][s] are high in that cycle. later, clear
-  // and hold are high from D + 1 to D + STEPS - 1. Every lane has its own
-  // copies of the controls, kept apart so that Yosys does not merge them into
-  // nets that reach all lanes and units.
+  // cycle, and issuing[s] is high in that cycle.
   logic [STEPS-1:1] issuing;
-  logic             more;
-  logic [LANES-1:0] later;
-  logic [LANES-1:0] clear;
-  logic [LANES-1:0] hold;
-  logic [STEPS-1:1] load [LANES];
-
-  always_comb begin
-    more = jets_valid;
-    for (int s = 1; s < STEPS - 1; s++)
-      more = more || issuing[s];
-  end
+  logic             bank;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -85,63 +62,28 @@ module axis_correct
         issuing[s] <= issuing[s - 1];
     end
 
-  for (genvar l = 0; l < LANES; l++) begin : g_control
-    (* keep *)
-    always_ff @(posedge clk)
-      if (reset)
-        later[l] <= 1'b0;
-      else
-        later[l] <= more;
-
-    (* keep *)
-    always_ff @(posedge clk)
-      if (reset)
-        clear[l] <= 1'b0;
-      else
-        clear[l] <= more;
-
-    (* keep *)
-    always_ff @(posedge clk)
-      if (reset)
-        hold[l] <= 1'b0;
-      else
-        hold[l] <= more;
-
-    (* keep *)
-    always_ff @(posedge clk)
-      if (reset)
-        load[l] <= '0;
-      else
-        load[l] <= {issuing[STEPS-2:1], jets_valid};
-  end
-
-  // ==========================================================================
-  // Held jets
-  // ==========================================================================
-  // The engine outputs are taken in cycle D and held through the event.
-  // Outside an event they load on every cycle, which does no harm.
-  weights_t    held_weights [LANES:ENGINE_JETS-1];
-  logic [20:0] held_pt      [2*LANES:ENGINE_JETS-1];
-  logic        bank;
-
-  for (genvar j = LANES; j < ENGINE_JETS; j++) begin : g_held
-    always_ff @(posedge clk)
-      if (!hold[j % LANES])
-        held_weights[j] <= '{valid:     jets[j].valid,
-                             seed_slot: jets[j].seed_slot,
-                             sum_eta:   jets[j].sum_eta,
-                             sum_u:     jets[j].sum_u};
-
-    if (j >= 2 * LANES) begin : g_pt
-      always_ff @(posedge clk)
-        if (!hold[j % LANES])
-          held_pt[j] <= jets[j].sum_pt;
-    end
-  end
-
   always_ff @(posedge clk)
     if (jets_valid)
       bank <= event_bank;
+
+  // ==========================================================================
+  // Step count
+  // ==========================================================================
+  logic [STEP_BITS-1:0] issue_step;
+  logic [STEP_BITS-1:0] step [1:LATENCY];
+
+  always_comb begin
+    issue_step = '0;
+    for (int s = 1; s < STEPS; s++)
+      if (issuing[s])
+        issue_step = STEP_BITS'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    step[1] <= issue_step;
+    for (int s = 2; s <= LATENCY; s++)
+      step[s] <= step[s - 1];
+  end
 
   // ==========================================================================
   // Tables
@@ -164,49 +106,40 @@ module axis_correct
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     // ------------------------------------------------------------------------
-    // Step registers
+    // Jet of the step
     // ------------------------------------------------------------------------
-    // Each step has its own registers, which hold its jet only in the cycle
-    // that uses it and are cleared by their synchronous reset at all other
-    // times. An OR then picks the jet for one LUT per bit, where a multiplexer
-    // would also need the step. Step 0 takes S straight from the engine in
-    // cycle D, and S of steps 2 and later shares one register, so that the
-    // path from S to the reciprocal EBR has one LUT less. The registers fed
-    // straight from the engine also load outside an event, which does no harm.
-    logic [20:0]            next_pt;
-    logic [20:0]            rest_pt;
-    logic [WEIGHT_BITS-1:0] late [STEPS];
+    // The engine holds its jets from jets_valid to the next jets_valid, so each
+    // field is read where it is used. S of step s is used in cycle D + s and
+    // E and F in cycle D + s + 1. The last step of each comes from a register
+    // that holds it in that cycle only and is cleared at all other times, so
+    // the pick is an OR of gated jets and that register.
+    logic [20:0] last_pt;
+    logic [32:0] last_eta;
+    logic [30:0] last_u;
 
     always_ff @(posedge clk)
-      if (clear[l])
-        next_pt <= '0;
+      if (issuing[STEPS-2])
+        last_pt <= jets[(STEPS - 1) * LANES + l].sum_pt;
       else
-        next_pt <= jets[LANES + l].sum_pt;
-
-    always_ff @(posedge clk) begin
-      rest_pt <= '0;
-      for (int s = 2; s < STEPS; s++)
-        if (load[l][s - 1])
-          rest_pt <= held_pt[s * LANES + l];
-    end
+        last_pt <= '0;
 
     always_ff @(posedge clk)
-      if (clear[l])
-        late[0] <= '0;
-      else
-        late[0] <= {jets[l].valid, jets[l].seed_slot, jets[l].sum_eta, jets[l].sum_u};
-
-    for (genvar s = 1; s < STEPS; s++) begin : g_late
-      always_ff @(posedge clk)
-        if (load[l][s])
-          late[s] <= held_weights[s * LANES + l];
-        else
-          late[s] <= '0;
-    end
+      if (issuing[STEPS-1]) begin
+        last_eta <= jets[(STEPS - 1) * LANES + l].sum_eta;
+        last_u   <= jets[(STEPS - 1) * LANES + l].sum_u;
+      end else begin
+        last_eta <= '0;
+        last_u   <= '0;
+      end
 
     logic [20:0] sum_pt;
 
-    assign sum_pt = later[l] ? next_pt | rest_pt : jets[l].sum_pt;
+    always_comb begin
+      sum_pt = last_pt | (jets_valid ? jets[l].sum_pt : '0);
+      for (int s = 1; s < STEPS - 1; s++)
+        if (issuing[s])
+          sum_pt = sum_pt | jets[s * LANES + l].sum_pt;
+    end
 
     // ------------------------------------------------------------------------
     // Leading zeros and mantissa
@@ -245,13 +178,13 @@ module axis_correct
     // ------------------------------------------------------------------------
     logic [1:0]  group_shift_1;
     logic [2:0]  group_zeros_1;
-    logic [20:0] sum_pt_1;
+    logic [15:0] raw_1;
     logic [16:0] reciprocal_1;
 
     always_ff @(posedge clk) begin
       group_shift_1 <= group_shift;
       group_zeros_1 <= group_zeros;
-      sum_pt_1      <= sum_pt;
+      raw_1         <= sum_pt[20:16] != '0 ? 16'hFFFF : sum_pt[15:0];
       reciprocal_1  <= reciprocal[mantissa];
     end
 
@@ -259,16 +192,19 @@ module axis_correct
     // Picked jet and normalized sums
     // ------------------------------------------------------------------------
     // Bit 32 of E << z is the sign of E, because the shift cannot overflow.
-    weights_t           picked;
+    logic signed [32:0] sum_eta;
+    logic [30:0]        sum_u;
     logic signed [17:0] eta_scaled;
     logic [15:0]        u_scaled;
 
     always_comb begin
-      logic [WEIGHT_BITS-1:0] bits;
-      bits = '0;
-      for (int s = 0; s < STEPS; s++)
-        bits = bits | late[s];
-      picked = weights_t'(bits);
+      sum_eta = last_eta;
+      sum_u   = last_u;
+      for (int s = 0; s < STEPS - 1; s++)
+        if (issuing[s + 1]) begin
+          sum_eta = sum_eta | jets[s * LANES + l].sum_eta;
+          sum_u   = sum_u | jets[s * LANES + l].sum_u;
+        end
     end
 
     always_comb begin
@@ -280,64 +216,38 @@ module axis_correct
       u_coarse   = '0;
       for (int b = 9; b < 32; b++)
         if (b >= 14)
-          eta_coarse[b] = by_14 ? picked.sum_eta[b - 14]
-                        : by_7 ? picked.sum_eta[b - 7] : picked.sum_eta[b];
+          eta_coarse[b] = by_14 ? sum_eta[b - 14]
+                        : by_7 ? sum_eta[b - 7] : sum_eta[b];
         else
-          eta_coarse[b] = !by_14 && (by_7 ? picked.sum_eta[b - 7] : picked.sum_eta[b]);
+          eta_coarse[b] = !by_14 && (by_7 ? sum_eta[b - 7] : sum_eta[b]);
       for (int b = 9; b < 31; b++)
         if (b >= 14)
-          u_coarse[b] = by_14 ? picked.sum_u[b - 14]
-                      : by_7 ? picked.sum_u[b - 7] : picked.sum_u[b];
+          u_coarse[b] = by_14 ? sum_u[b - 14]
+                      : by_7 ? sum_u[b - 7] : sum_u[b];
         else
-          u_coarse[b] = !by_14 && (by_7 ? picked.sum_u[b - 7] : picked.sum_u[b]);
+          u_coarse[b] = !by_14 && (by_7 ? sum_u[b - 7] : sum_u[b]);
       eta_fine   = group_zeros_1[2] ? {eta_coarse[27:0], 4'd0} : eta_coarse;
       eta_fine   = group_zeros_1[1] ? {eta_fine[29:0], 2'd0} : eta_fine;
       eta_fine   = group_zeros_1[0] ? {eta_fine[30:0], 1'd0} : eta_fine;
       u_fine     = group_zeros_1[2] ? {u_coarse[26:0], 4'd0} : u_coarse;
       u_fine     = group_zeros_1[1] ? {u_fine[28:0], 2'd0} : u_fine;
       u_fine     = group_zeros_1[0] ? {u_fine[29:0], 1'd0} : u_fine;
-      eta_scaled = {picked.sum_eta[32], eta_fine[31:15]};
+      eta_scaled = {sum_eta[32], eta_fine[31:15]};
       u_scaled   = u_fine[30:15];
     end
-
-    // Seed slot g * 24 + i, with bits 2 to 0 shared by i
-    logic [1:0] group;
-    logic [1:0] index_high;
-
-    always_comb
-      case (picked.seed_slot[6:3])
-        4'd0, 4'd1, 4'd2: group = 2'd0;
-        4'd3, 4'd4, 4'd5: group = 2'd1;
-        default:          group = 2'd2;
-      endcase
-
-    always_comb
-      case (picked.seed_slot[6:3])
-        4'd1, 4'd4, 4'd7: index_high = 2'd1;
-        4'd2, 4'd5, 4'd8: index_high = 2'd2;
-        default:          index_high = 2'd0;
-      endcase
 
     // ------------------------------------------------------------------------
     // Stage 2
     // ------------------------------------------------------------------------
-    logic               null_2;
     logic signed [17:0] eta_2;
     logic [15:0]        u_2;
     logic [15:0]        raw_2;
-    logic [4:0]         pt_bin_2;
-    logic [1:0]         group_2;
-    logic [4:0]         index_2;
     logic [16:0]        reciprocal_2;
 
     always_ff @(posedge clk) begin
-      null_2       <= !picked.valid;
       eta_2        <= eta_scaled;
       u_2          <= u_scaled;
-      raw_2        <= sum_pt_1[20:16] != '0 ? 16'hFFFF : sum_pt_1[15:0];
-      pt_bin_2     <= sum_pt_1[20:11] != '0 ? 5'd31 : sum_pt_1[10:6];
-      group_2      <= group;
-      index_2      <= {index_high, picked.seed_slot[2:0]};
+      raw_2        <= raw_1;
       reciprocal_2 <= reciprocal_1;
     end
 
@@ -353,22 +263,16 @@ module axis_correct
     assign eta_product = eta_2 * $signed({1'b0, reciprocal_2});
     assign u_product   = u_2 * reciprocal_2;
 
-    logic               null_3;
     logic signed [15:0] eta_product_3;
     logic [12:0]        u_product_3;
     logic [15:0]        raw_3;
     logic [4:0]         pt_bin_3;
-    logic [1:0]         group_3;
-    logic [4:0]         index_3;
 
     always_ff @(posedge clk) begin
-      null_3        <= null_2;
       eta_product_3 <= eta_product[35:20];
       u_product_3   <= u_product[32:20];
       raw_3         <= raw_2;
-      pt_bin_3      <= pt_bin_2;
-      group_3       <= group_2;
-      index_3       <= index_2;
+      pt_bin_3      <= raw_2[15:11] != '0 ? 5'd31 : raw_2[10:6];
     end
 
     // ------------------------------------------------------------------------
@@ -452,47 +356,75 @@ module axis_correct
     // ------------------------------------------------------------------------
     // Stage 4
     // ------------------------------------------------------------------------
-    logic               null_4;
     logic signed [11:0] eta_4;
     logic               eta_low_4;
     logic signed [10:0] phi_4;
     logic [15:0]        raw_4;
-    logic [1:0]         group_4;
-    logic [4:0]         index_4;
     logic [11:0]        factor_4;
 
     always_ff @(posedge clk) begin
-      null_4    <= null_3;
       eta_4     <= eta_high ? 12'sd2047 : eta_rounded;
       eta_low_4 <= eta_low;
       phi_4     <= phi;
       raw_4     <= raw_3;
-      group_4   <= group_3;
-      index_4   <= index_3;
       factor_4  <= correction[{bank, eta_bin, pt_bin_3}];
     end
+
+    // ------------------------------------------------------------------------
+    // Seed of the step
+    // ------------------------------------------------------------------------
+    // Read from the engine in cycle D + s + 4 and decoded from slot g * 24 + i,
+    // with bits 2 to 0 shared by i.
+    logic [6:0] seed_slot;
+    logic       seed_valid;
+    logic [1:0] group;
+    logic [1:0] index_high;
+
+    always_comb begin
+      seed_slot  = jets[l].seed_slot;
+      seed_valid = jets[l].valid;
+      for (int s = 1; s < STEPS; s++)
+        if (step[4] == STEP_BITS'(s)) begin
+          seed_slot  = jets[s * LANES + l].seed_slot;
+          seed_valid = jets[s * LANES + l].valid;
+        end
+    end
+
+    always_comb
+      case (seed_slot[6:3])
+        4'd0, 4'd1, 4'd2: group = 2'd0;
+        4'd3, 4'd4, 4'd5: group = 2'd1;
+        default:          group = 2'd2;
+      endcase
+
+    always_comb
+      case (seed_slot[6:3])
+        4'd1, 4'd4, 4'd7: index_high = 2'd1;
+        4'd2, 4'd5, 4'd8: index_high = 2'd2;
+        default:          index_high = 2'd0;
+      endcase
 
     // ------------------------------------------------------------------------
     // Stage 5
     // ------------------------------------------------------------------------
     // The correction factor is registered out of the EBR, because the EBR
     // output delay and the multiplier do not fit one cycle.
-    logic               null_5;
     logic signed [11:0] eta_5;
     logic signed [10:0] phi_5;
     logic [15:0]        raw_5;
+    logic [11:0]        factor_5;
+    logic               null_5;
     logic [1:0]         group_5;
     logic [4:0]         index_5;
-    logic [11:0]        factor_5;
 
     always_ff @(posedge clk) begin
-      null_5   <= null_4;
       eta_5    <= eta_low_4 ? -12'sd2048 : eta_4;
       phi_5    <= phi_4;
       raw_5    <= raw_4;
-      group_5  <= group_4;
-      index_5  <= index_4;
       factor_5 <= factor_4;
+      null_5   <= !seed_valid;
+      group_5  <= group;
+      index_5  <= {index_high, seed_slot[2:0]};
     end
 
     // ------------------------------------------------------------------------
@@ -518,28 +450,10 @@ module axis_correct
                       seed_index: index_5};
   end
 
-  // ==========================================================================
-  // Step count
-  // ==========================================================================
-  logic [STEP_BITS-1:0] issue_step;
-  logic [STEP_BITS-1:0] step [1:LATENCY];
-
-  always_comb begin
-    issue_step = '0;
-    for (int s = 1; s < STEPS; s++)
-      if (issuing[s])
-        issue_step = STEP_BITS'(s);
-  end
-
-  always_ff @(posedge clk) begin
-    step[1] <= issue_step;
-    for (int s = 2; s <= LATENCY; s++)
-      step[s] <= step[s - 1];
-  end
-
   assign seeds_valid   = valid[LATENCY - 1];
   assign seeds_step    = step[LATENCY - 1];
   assign records_valid = valid[LATENCY];
   assign records_step  = step[LATENCY];
+
 
 endmodule

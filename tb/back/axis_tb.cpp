@@ -177,7 +177,6 @@ void Bench::drive_idle() {
     top_->table_bank = random_.below(2);
     top_->table_address = random_.below(512);
     top_->table_data = random_.below(4096);
-    randomize(top_->jets, random_);
 }
 
 void Bench::write_table(int bank, int address, int value) {
