@@ -32,7 +32,7 @@ module engine_pass #(
   // ==========================================================================
   // Schedule
   // ==========================================================================
-  // Cycle c counts from the copy read of row 0. Row r is read at c = r, its
+  // Start is high in cycle -1. Row r is read from the copy at c = r + 1, its
   // label chosen at r + 2 and accumulated at r + 3. Merge step s runs at
   // MERGE + s. The own labels of an odd event settle only at c = 3, so row 0
   // takes its label in the accumulate cycle.
@@ -53,12 +53,15 @@ module engine_pass #(
       stage <= {stage[FINISH-2:0], start};
 
   always_ff @(posedge clk)
-    if (start) begin
+    if (start)
       context_id <= start_context;
-      reading    <= 1'b1;
-      row        <= 4'd0;
+
+  always_ff @(posedge clk)
+    if (stage[0]) begin
+      reading <= 1'b1;
+      row     <= 4'd0;
     end else begin
-      if (stage[ROWS-1])
+      if (stage[ROWS])
         reading <= 1'b0;
       row <= row + 4'd1;
     end
@@ -118,10 +121,11 @@ module engine_pass #(
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  // One adder per lane covers the three sums, u in bits 30:0, pt in 51:31 and
-  // E in 84:52. The u and pt sums never carry out of their fields, and E is
+  // One adder per lane covers the three sums, pt in bits 20:0, u in 51:21 and
+  // E in 84:52. The pt and u sums never carry out of their fields, and E is
   // on top, so the fields need no guard bits.
-  localparam int WORD = 85;
+  localparam int WORD   = 85;
+  localparam int E_BASE = 52;
 
   logic [WORD-1:0] next  [LANES];
   logic [WORD-1:0] final_word [LANES];
@@ -149,6 +153,8 @@ module engine_pass #(
     // ------------------------------------------------------------------------
     // Products
     // ------------------------------------------------------------------------
+    // The operands are zero outside the accumulate cycles, so the products
+    // are zero in the merge.
     logic [13:0]        operand_pt;
     logic signed [11:0] operand_eta;
     logic [9:0]         operand_u;
@@ -159,7 +165,10 @@ module engine_pass #(
     assign product_u   = operand_pt * operand_u;
 
     always_ff @(posedge clk)
-      {operand_pt, operand_eta, operand_u} <= stored;
+      if (reset || !multiplying)
+        {operand_pt, operand_eta, operand_u} <= '0;
+      else
+        {operand_pt, operand_eta, operand_u} <= stored;
 
     // ------------------------------------------------------------------------
     // Label select
@@ -214,15 +223,10 @@ module engine_pass #(
     assign {total_pt, total_eta, total_u} = total[label];
 
     // The addend is the product while rows accumulate and the partial of
-    // lane m - 1 during the merge, and zero otherwise. Each source is held in
-    // its own register and is zero while the other is in use, so the adder
-    // takes their OR. E above bit 29 is not stored, so the product leaves it
-    // at zero.
-    always_ff @(posedge clk)
-      if (reset || merging || !multiplying)
-        product_word <= '0;
-      else
-        product_word <= {3'd0, 30'(product_eta), 7'd0, operand_pt, 7'd0, product_u};
+    // lane m - 1 during the merge, and zero otherwise. Each source is zero
+    // while the other is in use, so the adder takes their OR. E above bit 29
+    // is not stored, so the product leaves it at zero.
+    assign product_word = {3'd0, 30'(product_eta), 7'd0, product_u, 7'd0, operand_pt};
 
     always_ff @(posedge clk)
       if (reset || !merging)
@@ -249,10 +253,17 @@ module engine_pass #(
     logic [CELLS-1:0]   carry_out;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign total_bits   = (2*CELLS)'({33'(total_eta), 21'(total_pt), 31'(total_u)});
+    assign total_bits   = (2*CELLS)'({33'(total_eta), 31'(total_u), 21'(total_pt)});
     assign product_bits = (2*CELLS)'(product_word);
     assign partial_bits = (2*CELLS)'(partial);
-    assign carry_in     = {carry_out[CELLS-2:0], 1'b0};
+
+    // The products enter the adder unregistered, and their carry path sets
+    // the clock. The chain is therefore cut below E, where the u sum never
+    // carries, so that a product ripples through one field only.
+    always_comb begin
+      carry_in             = {carry_out[CELLS-2:0], 1'b0};
+      carry_in[E_BASE / 2] = 1'b0;
+    end
 
     for (genvar c = 0; c < CELLS; c++) begin : g_adder
       CCU2C #(
@@ -280,7 +291,7 @@ module engine_pass #(
 
     always_ff @(posedge clk)
       if (write)
-        total[write_label] <= {next[m][48:31], next[m][81:52], next[m][27:0]};
+        total[write_label] <= {next[m][17:0], next[m][81:52], next[m][48:21]};
 
     // The last step also fills the result, which holds until the next pass
     // ends while the merge registers are used again.
@@ -296,8 +307,8 @@ module engine_pass #(
   for (genvar k = 0; k < LANES; k++) begin : g_jet
     localparam int SOURCE = (k + LANES - 1) % LANES;
 
-    assign sum_u[k]   = final_word[SOURCE][30:0];
-    assign sum_pt[k]  = final_word[SOURCE][51:31];
+    assign sum_pt[k]  = final_word[SOURCE][20:0];
+    assign sum_u[k]   = final_word[SOURCE][51:21];
     assign sum_eta[k] = final_word[SOURCE][84:52];
   end
 

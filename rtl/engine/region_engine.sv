@@ -103,13 +103,36 @@ module region_engine
   // ==========================================================================
   // Event contexts
   // ==========================================================================
+  // Cycle a of an event is 36 period + 6 sixth + loop_phase. The loop phase
+  // and the sixth restart with event_start and are shared by all contexts,
+  // so each context counts only its period. Events start a whole number of
+  // event periods apart.
+  localparam int SIXTHS = EVENT_CYCLES / LOOP_PERIOD;
+
   logic [CONTEXTS-1:0] active, parity;
-  logic [6:0]          age [CONTEXTS];
+  logic [1:0]          period [CONTEXTS];
   logic [1:0]          newest, next_context;
   logic                next_parity;
-  logic [9:0]          r2 [CONTEXTS];
+  logic [2:0]          loop_phase, sixth;
+  logic                period_end;
 
   assign next_context = newest == 2'd2 ? 2'd0 : newest + 2'd1;
+  assign period_end   = sixth == 3'(SIXTHS - 1) && loop_phase == 3'(LOOP_PERIOD - 1);
+
+  always_ff @(posedge clk)
+    if (reset || event_start) begin
+      loop_phase <= 3'(!reset);
+      sixth      <= 3'd0;
+    end else begin
+      loop_phase <= loop_phase == 3'(LOOP_PERIOD - 1) ? 3'd0 : loop_phase + 3'd1;
+      if (loop_phase == 3'(LOOP_PERIOD - 1))
+        sixth <= sixth == 3'(SIXTHS - 1) ? 3'd0 : sixth + 3'd1;
+    end
+
+  function automatic logic is_cycle(input logic [1:0] context_period, input int cycle);
+    return context_period == 2'(cycle / EVENT_CYCLES) && sixth == 3'(cycle % EVENT_CYCLES / LOOP_PERIOD) &&
+           loop_phase == 3'(cycle % LOOP_PERIOD);
+  endfunction
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -120,11 +143,12 @@ module region_engine
       for (int c = 0; c < CONTEXTS; c++)
         if (event_start && next_context == 2'(c)) begin
           active[c] <= 1'b1;
-          age[c]    <= 7'd1;
+          period[c] <= 2'd0;
           parity[c] <= next_parity;
         end else if (active[c]) begin
-          age[c] <= age[c] + 7'd1;
-          if (age[c] == 7'(DONE_CYCLE))
+          if (period_end)
+            period[c] <= period[c] + 2'd1;
+          if (is_cycle(period[c], DONE_CYCLE))
             active[c] <= 1'b0;
         end
       if (event_start) begin
@@ -136,27 +160,30 @@ module region_engine
   // R2 is limited again here, because the lanes drop any |d| of 32 or more
   // and give 31 its true square, which is exact only while R2 stays below 31
   // squared.
+  (* ram_style = "distributed" *) logic [9:0] r2 [16];
+
   always_ff @(posedge clk)
-    for (int c = 0; c < CONTEXTS; c++)
-      if (event_start && next_context == 2'(c))
-        r2[c] <= above(r2_bank[event_bank], 13'(R2_LIMIT)) ? R2_LIMIT : r2_bank[event_bank][9:0];
+    if (event_start)
+      r2[{2'd0, next_context}] <= above(r2_bank[event_bank], 13'(R2_LIMIT)) ? R2_LIMIT : r2_bank[event_bank][9:0];
 
   // ==========================================================================
   // Schedule decode
   // ==========================================================================
-  // Each strobe is decoded one cycle early and registered. The own passes of
-  // an event fall on one cycle of the loop period, so they are found from a
-  // loop phase shared by all contexts, counted from event_start.
-  localparam int OWN_PHASE_EVEN = (FIRST_SEED_CYCLE - 2) % LOOP_PERIOD;
-  localparam int OWN_PHASE_ODD  = (FIRST_SEED_CYCLE - 2 + PAIR_OFFSET) % LOOP_PERIOD;
+  // Each strobe is decoded one cycle early and registered. An event's own
+  // passes fall on one phase of the loop, in the sixths from its first to
+  // its last iteration. Only one context can be in that span at a time.
+  localparam int OWN_FIRST_EVEN = FIRST_SEED_CYCLE - 2;
+  localparam int OWN_FIRST_ODD  = OWN_FIRST_EVEN + PAIR_OFFSET;
 
-  logic [CONTEXTS-1:0] at_load_first, at_good, at_own, at_pass, at_done;
+  logic [CONTEXTS-1:0] at_load_first, at_good, at_pass, at_done, own_hit;
   logic [CONTEXTS-1:0] load_soon;
-  logic [3:0]          own_iteration [CONTEXTS];
+  logic                at_own;
+  logic [1:0]          own_pass_context;
+  logic                own_pass_odd;
+  logic [3:0]          own_pass_iteration;
   logic                load_open;
   logic [BUSES-1:0]    bus_open, bus_start;
   logic [1:0]          load_context;
-  logic [2:0]          loop_phase;
 
   // Each load bus has its own copy of the load window, which keeps its write
   // path short. A copy closes for the cycle after its bus takes a word,
@@ -168,39 +195,52 @@ module region_engine
     load_context <= which(load_soon);
   end
 
-  always_ff @(posedge clk)
-    if (reset || event_start)
-      loop_phase <= 3'(!reset);
-    else
-      loop_phase <= loop_phase == 3'(LOOP_PERIOD - 1) ? 3'd0 : loop_phase + 3'd1;
+  // Iteration of an own pass by {odd, period, sixth}, zero outside the
+  // event's own passes. Tables keep the decode in LUTs.
+  function automatic logic [3:0] own_iteration_of(input logic [5:0] key);
+    int first, cycle;
+    first = key[5] ? OWN_FIRST_ODD : OWN_FIRST_EVEN;
+    cycle = EVENT_CYCLES * int'(key[4:3]) + LOOP_PERIOD * int'(key[2:0]) + first % LOOP_PERIOD;
+    return key[2:0] < 3'(SIXTHS) && cycle >= first && cycle <= first + (ITERATIONS - 1) * LOOP_PERIOD
+           ? 4'((cycle - first) / LOOP_PERIOD + 1) : 4'd0;
+  endfunction
+
+  function automatic logic [255:0] own_table();
+    logic [255:0] table_value;
+    for (int key = 0; key < 64; key++)
+      table_value[4*key +: 4] = own_iteration_of(6'(key));
+    return table_value;
+  endfunction
+
+  localparam logic [255:0] OWN_TABLE = own_table();
+
+  logic [3:0] own_iteration [CONTEXTS];
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_decode
-    logic late, own_hit;
-
-    assign own_hit = late && own_iteration[c] < 4'(ITERATIONS) &&
-                     loop_phase == 3'(parity[c] ? OWN_PHASE_ODD : OWN_PHASE_EVEN);
+    assign own_iteration[c] = OWN_TABLE[{parity[c], period[c], sixth, 2'd0} +: 4];
+    assign own_hit[c]       = active[c] && own_iteration[c] != 4'd0 &&
+                              loop_phase == 3'((parity[c] ? OWN_FIRST_ODD : OWN_FIRST_EVEN) % LOOP_PERIOD);
 
     always_ff @(posedge clk)
       if (reset || !active[c]) begin
-        {at_load_first[c], at_good[c], at_own[c], at_pass[c], at_done[c],
-         load_soon[c]} <= '0;
-        own_iteration[c] <= 4'd0;
-        late             <= 1'b0;
+        {at_load_first[c], at_good[c], at_pass[c], at_done[c], load_soon[c]} <= '0;
       end else begin
-        if (age[c] == 7'(LOAD_FIRST_CYCLE - 2))
+        if (is_cycle(period[c], LOAD_FIRST_CYCLE - 2))
           load_soon[c] <= 1'b1;
-        else if (age[c] == 7'(LOAD_LAST_CYCLE - 1))
+        else if (is_cycle(period[c], LOAD_LAST_CYCLE - 1))
           load_soon[c] <= 1'b0;
-        at_load_first[c] <= age[c] == 7'(LOAD_FIRST_CYCLE - 1);
-        at_good[c]       <= age[c] == 7'(GOOD_CYCLE - 1);
-        at_pass[c]       <= age[c] == 7'(PASS_START_CYCLE - 1);
-        at_done[c]       <= age[c] == 7'(DONE_CYCLE - 2);
-        at_own[c]        <= own_hit;
-        if (own_hit)
-          own_iteration[c] <= own_iteration[c] + 4'd1;
-        if (age[c] == 7'(FIRST_SEED_CYCLE - 3))
-          late <= 1'b1;
+        at_load_first[c] <= is_cycle(period[c], LOAD_FIRST_CYCLE - 1);
+        at_good[c]       <= is_cycle(period[c], GOOD_CYCLE - 1);
+        at_pass[c]       <= is_cycle(period[c], PASS_START_CYCLE - 1);
+        at_done[c]       <= is_cycle(period[c], DONE_CYCLE - 2);
       end
+  end
+
+  always_ff @(posedge clk) begin
+    at_own             <= !reset && |own_hit;
+    own_pass_context   <= which(own_hit);
+    own_pass_odd       <= parity[which(own_hit)];
+    own_pass_iteration <= own_iteration[which(own_hit)];
   end
 
   // ==========================================================================
@@ -220,6 +260,41 @@ module region_engine
   logic [1:0]       bus_group     [BUSES];
   logic [31:0]      bus_lane_data [BUSES];
   logic [35:0]      bus_copy_data [BUSES];
+
+  // Groups 1 and 2 wait in registers shared by the two buses of a pair (word
+  // i mod 2), since words of one pair are at least two cycles apart. Group 2
+  // first waits one cycle in a register shared by all buses. The pair
+  // registers are clear outside their cycle, so the groups meet in an OR.
+  typedef struct packed {
+    logic        seeds;
+    logic [35:0] slot;
+  } staged_t;
+
+  // A slot that is not present gets u of 768 or more, beyond the reach of
+  // any cone. The copy takes that u as well, which is harmless because the
+  // slot is never labelled.
+  function automatic staged_t staged_slot(input slot_t slot);
+    return {slot.present && slot.allowed, slot.pt, slot.eta, slot.u[9:8] | {2{!slot.present}}, slot.u[7:0]};
+  endfunction
+
+  staged_t early;
+  staged_t pair_middle [2];
+  staged_t pair_last   [2];
+  logic    pair_start  [2];
+  logic    pair_second [2];
+
+  always_ff @(posedge clk)
+    early <= staged_slot(load_slot[2]);
+
+  for (genvar q = 0; q < 2; q++) begin : g_pair
+    assign pair_start[q] = bus_start[q] || bus_start[q + 2];
+
+    always_ff @(posedge clk) begin
+      pair_second[q] <= pair_start[q];
+      pair_middle[q] <= pair_start[q] ? staged_slot(load_slot[1]) : '0;
+      pair_last[q]   <= pair_second[q] ? early : '0;
+    end
+  end
 
   for (genvar b = 0; b < BUSES; b++) begin : g_bus
     logic       middle, last;
@@ -247,57 +322,14 @@ module region_engine
         context_held     <= load_context;
       end
 
-    // Groups 1 and 2 wait in registers that are clear while the bus is idle,
-    // so the three groups meet in an OR instead of a select. The lanes take
-    // pt as zero when the slot cannot seed, which no seed can have because a
-    // present slot is never null. A slot that is not present gets u of 768
-    // or more, beyond the reach of any cone.
-    logic [35:0] slot_now,  slot_middle, slot_early, slot_last;
-    logic [13:0] key_now,   key_middle,  key_early,  key_last;
-    logic        far_now,   far_middle,  far_early,  far_last;
-    logic [35:0] copy;
-    logic        far;
+    // The lanes take pt as zero when the slot cannot seed, which no seed can
+    // have because a present slot is never null.
+    staged_t slot;
 
-    assign slot_now = bus_start[b] ? {load_slot[0].pt, load_slot[0].eta, load_slot[0].u} : '0;
-    assign key_now  = bus_start[b] && load_slot[0].present && load_slot[0].allowed ? load_slot[0].pt : '0;
-    assign far_now  = bus_start[b] && !load_slot[0].present;
+    assign slot = bus_start[b] ? staged_slot(load_slot[0]) : pair_middle[b % 2] | pair_last[b % 2];
 
-    always_ff @(posedge clk)
-      if (!bus_start[b]) begin
-        slot_middle <= '0;
-        slot_early  <= '0;
-        far_middle  <= 1'b0;
-        far_early   <= 1'b0;
-      end else begin
-        slot_middle <= {load_slot[1].pt, load_slot[1].eta, load_slot[1].u};
-        slot_early  <= {load_slot[2].pt, load_slot[2].eta, load_slot[2].u};
-        far_middle  <= !load_slot[1].present;
-        far_early   <= !load_slot[2].present;
-      end
-
-    always_ff @(posedge clk)
-      if (!(bus_start[b] && load_slot[1].present && load_slot[1].allowed))
-        key_middle <= '0;
-      else
-        key_middle <= load_slot[1].pt;
-
-    always_ff @(posedge clk)
-      if (!(bus_start[b] && load_slot[2].present && load_slot[2].allowed))
-        key_early <= '0;
-      else
-        key_early <= load_slot[2].pt;
-
-    always_ff @(posedge clk) begin
-      slot_last <= slot_early;
-      key_last  <= key_early;
-      far_last  <= far_early;
-    end
-
-    assign copy = slot_now | slot_middle | slot_last;
-    assign far  = far_now || far_middle || far_last;
-
-    assign bus_copy_data[b] = copy;
-    assign bus_lane_data[b] = {key_now | key_middle | key_last, copy[21:12], copy[9:8] | {2{far}}, copy[7:2]};
+    assign bus_copy_data[b] = slot.slot;
+    assign bus_lane_data[b] = {slot.slot[35:22] & {14{slot.seeds}}, slot.slot[21:12], slot.slot[9:2]};
   end
 
   // ==========================================================================
@@ -413,8 +445,8 @@ module region_engine
   always_ff @(posedge clk)
     if (reset)
       p0.valid <= 1'b0;
-    else if (|at_own)
-      p0 <= {1'b1, which(at_own), parity[which(at_own)], 2'd0, own_iteration[which(at_own)]};
+    else if (at_own)
+      p0 <= {1'b1, own_pass_context, own_pass_odd, 2'd0, own_pass_iteration};
     else if (seed_update)
       p0.group <= seed_side;
     else
@@ -470,7 +502,7 @@ module region_engine
     cone_good       <= pass_good[p0.group];
     label_write     <= p1.valid;
     labelling       <= seed_valid;
-    label_r2        <= r2[p1.context_id];
+    label_r2        <= r2[{2'd0, p1.context_id}];
   end
 
   // The labels of a context are cleared group by group at the start of its
@@ -532,7 +564,6 @@ module region_engine
   logic [3:0]  tree_slot [2];
   logic [13:0] half_key  [2];
   logic [3:0]  half_slot [2];
-  logic [3:0]  half_rank [2];
 
   engine_argmax #(
     .INPUTS   (WORDS),
@@ -545,15 +576,13 @@ module region_engine
   );
 
   // Entry and half of the store: group 0 in {1, high}, 1 in {0, high}, 2 in
-  // {0, low}. The rank is the inverted slot, so a larger rank is the lower
-  // word.
+  // {0, low}
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign store_read[h] = {p4.context_id, tree_slot[h], p4.group == 2'd0, p4.group != 2'd2};
 
     always_ff @(posedge clk) begin
       half_key[h]  <= tree_key[h];
       half_slot[h] <= tree_slot[h];
-      half_rank[h] <= ~tree_slot[h];
     end
   end
 
@@ -564,37 +593,44 @@ module region_engine
   // halves are compared here with the held maximum of the halo group that
   // this iteration does not test. Only two events are in the loop, so that
   // maximum is held by event parity.
-  candidate_t held [2];
-  candidate_t other;
-  logic       other_left, other_ties;
-  logic [1:0] other_group;
-  logic [1:0] held_group;
-  candidate_t held_now;
-  logic       odd_over_even, held_over_even, held_over_odd;
+  (* ram_style = "distributed" *) candidate_t held [16];
+  candidate_t  held_now, side_best;
+  logic [13:0] other_key;
+  logic [4:0]  own_best_index;
+  position_t   own_best_position;
+  logic        other_held, other_left, other_ties;
+  logic [1:0]  other_group;
+  logic [1:0]  held_group;
+  logic        odd_over_even, held_over_even, held_over_odd, held_over_own;
 
-  assign held_now       = held[p5.parity];
+  assign held_now       = held[{3'd0, p5.parity}];
   assign held_group     = p4.group == 2'd1 ? 2'd2 : 2'd1;
-  assign odd_over_even  = {half_key[0], half_rank[0]} < {half_key[1], half_rank[1]};
+  // The slots enter inverted, so that a tie goes to the lower word
+  assign odd_over_even  = {half_key[0], ~half_slot[0]} < {half_key[1], ~half_slot[1]};
   assign held_over_even = half_key[0] < held_now.key;
   assign held_over_odd  = half_key[1] < held_now.key;
+  assign held_over_own  = odd_over_even ? held_over_odd : held_over_even;
 
+  assign side_best = odd_over_even ? {half_key[1], half_slot[1], 1'b1, store_position[1]}
+                                   : {half_key[0], half_slot[0], 1'b0, store_position[0]};
+
+  // Only the key of the held halo is taken here. Its place is read again in
+  // the next cycle, which is a pass of the same event, when it wins.
   always_ff @(posedge clk)
     if (p5.valid && p5.group == 2'd0) begin
-      if (!odd_over_even && !held_over_even) begin
-        other       <= {half_key[0], half_slot[0], 1'b0, store_position[0].eta, 1'b0, store_position[0].phi[6:0]};
-        other_left  <= store_position[0].phi[7];
-        other_group <= 2'd0;
-        other_ties  <= 1'b1;
-      end else if (odd_over_even && !held_over_odd) begin
-        other       <= {half_key[1], half_slot[1], 1'b1, store_position[1].eta, 1'b0, store_position[1].phi[6:0]};
-        other_left  <= store_position[1].phi[7];
-        other_group <= 2'd0;
-        other_ties  <= 1'b1;
-      end else begin
-        other       <= held_now;
+      own_best_index    <= side_best.index;
+      own_best_position <= {side_best.position.eta, 1'b0, side_best.position.phi[6:0]};
+      other_held        <= held_over_own;
+      if (held_over_own) begin
+        other_key   <= held_now.key;
         other_left  <= held_group == 2'd1;
         other_group <= held_group;
         other_ties  <= held_group == 2'd1;
+      end else begin
+        other_key   <= side_best.key;
+        other_left  <= side_best.position.phi[7];
+        other_group <= 2'd0;
+        other_ties  <= 1'b1;
       end
     end
 
@@ -650,15 +686,11 @@ module region_engine
   // against the tested group only when it is the right halo.
   logic       even_over_other, odd_over_other;
   logic       other_takes, loop_valid;
-  candidate_t side_best;
 
-  assign even_over_other = {other.key, other_ties} < {half_key[0], 1'b1};
-  assign odd_over_other  = {other.key, other_ties} < {half_key[1], 1'b1};
+  assign even_over_other = {other_key, other_ties} < {half_key[0], 1'b1};
+  assign odd_over_other  = {other_key, other_ties} < {half_key[1], 1'b1};
   assign other_takes     = !even_over_other && !odd_over_other;
-  assign loop_valid      = |{other.key, half_key[0], half_key[1]};
-
-  assign side_best = odd_over_even ? {half_key[1], half_slot[1], 1'b1, store_position[1]}
-                                   : {half_key[0], half_slot[0], 1'b0, store_position[0]};
+  assign loop_valid      = |{other_key, half_key[0], half_key[1]};
 
   // ==========================================================================
   // Seed register
@@ -677,8 +709,8 @@ module region_engine
       winner_left     = first_left;
       winner_group    = first_group;
     end else if (other_takes) begin
-      winner_index    = other.index;
-      winner_position = other.position;
+      winner_index    = other_held ? held_now.index : own_best_index;
+      winner_position = other_held ? held_now.position : own_best_position;
       winner_left     = other_left;
       winner_group    = other_group;
     end else begin
@@ -703,34 +735,38 @@ module region_engine
   // ==========================================================================
   // Written one cycle after the seed, off the loop path. The held halo is
   // replaced only when the next iteration tests the other halo group, and
-  // the first seed fills it from the load maxima.
-  logic       keep_valid, keep_first, keep_parity, keep_turn, keep_held_can;
+  // the first seed fills it from the load maxima. These still hold the
+  // event's values then, because the next event's word 0 is taken no
+  // earlier than that cycle.
+  logic       keep_valid, keep_first, keep_parity, keep_turn, keep_left, keep_can;
   logic [1:0] keep_group;
   logic [4:0] keep_index;
-  candidate_t keep_side_best, keep_first_held;
+  candidate_t keep_side_best, keep_held;
 
   always_ff @(posedge clk) begin
-    keep_valid      <= seed_update && !reset;
-    keep_first      <= first_seed;
-    keep_parity     <= p0.parity;
-    keep_group      <= winner_group;
-    keep_index      <= winner_index;
-    keep_turn       <= seed_side != p5.group;
-    keep_side_best  <= side_best;
-    keep_first_held <= first_left ? load_best[2] : load_best[1];
-    keep_held_can   <= first_left ? first_can[2] : first_can[1];
+    keep_valid     <= seed_update && !reset;
+    keep_first     <= first_seed;
+    keep_parity    <= p0.parity;
+    keep_group     <= winner_group;
+    keep_index     <= winner_index;
+    keep_turn      <= seed_side != p5.group;
+    keep_left      <= first_left;
+    keep_can       <= first_left ? first_can[2] : first_can[1];
+    keep_side_best <= side_best;
   end
 
-  for (genvar q = 0; q < 2; q++) begin : g_held
-    always_ff @(posedge clk)
-      if (keep_valid && keep_first && keep_parity == 1'(q)) begin
-        held[q]     <= keep_first_held;
-        if (!keep_held_can)
-          held[q].key <= '0;
-      end else if (keep_valid && keep_turn && keep_parity == 1'(q)) begin
-        held[q] <= keep_side_best;
-      end
+  always_comb begin
+    keep_held = keep_side_best;
+    if (keep_first) begin
+      keep_held = keep_left ? load_best[2] : load_best[1];
+      if (!keep_can)
+        keep_held.key = '0;
+    end
   end
+
+  always_ff @(posedge clk)
+    if (keep_valid && (keep_first || keep_turn))
+      held[{3'd0, keep_parity}] <= keep_held;
 
   // The jet seeds of both events in the loop share one small RAM, addressed
   // by parity and iteration. An own seed is flagged for the owner mask of
@@ -754,17 +790,25 @@ module region_engine
   // Owner mask by event parity
   // ==========================================================================
   // Built up by the own passes. The first own pass of an event starts it
-  // afresh, so no clearing is needed between events.
-  logic [WORDS-1:0] owned [2];
-  logic             own_seed;
+  // afresh, so no clearing is needed between events. The finishing event
+  // reads its mask through the same port, in a cycle of the loop period
+  // that holds no own pass.
+  (* ram_style = "distributed" *) logic [WORDS-1:0] owned [16];
 
-  assign own_seed = own_seeded[p2.parity];
+  logic             own_seed, owned_parity;
+  logic [WORDS-1:0] owned_now, owned_next;
+
+  assign own_seed     = own_seeded[p2.parity];
+  assign owned_parity = |at_done ? parity[which(at_done)] : p2.parity;
+  assign owned_now    = owned[{3'd0, owned_parity}];
+
+  always_comb
+    for (int i = 0; i < WORDS; i++)
+      owned_next[i] = (p2.iteration != 4'd1 && owned_now[i]) || (lane_newly[i] && own_seed);
 
   always_ff @(posedge clk)
     if (p2.valid && p2.group == 2'd0)
-      for (int i = 0; i < WORDS; i++)
-        owned[p2.parity][i] <= (p2.iteration != 4'd1 && owned[p2.parity][i]) ||
-                               (lane_newly[i] && own_seed);
+      owned[{3'd0, p2.parity}] <= owned_next;
 
   // ==========================================================================
   // Constituent pass
@@ -845,7 +889,7 @@ module region_engine
   // The outputs hold from jets_valid to the next jets_valid
   always_ff @(posedge clk)
     if (|at_done) begin
-      owner_mask <= owned[parity[which(at_done)]];
+      owner_mask <= owned_now;
       done_seed  <= staged;
     end
 
