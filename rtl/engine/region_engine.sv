@@ -487,8 +487,8 @@ module region_engine
   // ==========================================================================
   // The first own pass of an even event reads in the cycle the flags arrive
   logic [GROUPS-1:0] pass_good;
-  logic              cone_good;
-  logic              label_write, label_clear, labelling;
+  logic              cone_good, label_good;
+  logic              label_clear, labelling;
   logic [3:0]        label_address;
   logic [3:0]        label_iteration;
   logic [5:0]        clear_delay;
@@ -500,8 +500,8 @@ module region_engine
 
   always_ff @(posedge clk) begin
     cone_good       <= pass_good[p0.group];
-    label_write     <= p1.valid;
-    labelling       <= seed_valid;
+    label_good      <= cone_good;
+    labelling       <= seed_valid && p1.valid;
     label_r2        <= r2[{2'd0, p1.context_id}];
   end
 
@@ -531,18 +531,15 @@ module region_engine
   for (genvar i = 0; i < WORDS; i++) begin : g_lane
     localparam int BUS = i % BUSES;
 
-    engine_lane #(
-      .WRITE_THROUGH (load_cycle(i) + 2 > FIRST_SEED_CYCLE)
-    ) lane (
+    engine_lane lane (
       .clk            (clk),
       .slot_write     ((bus_start[BUS] || bus_pending[BUS]) && bus_word[BUS] == 3'(i / BUSES)),
       .slot_address   ({bus_context[BUS], bus_group[BUS]}),
       .slot_data      (bus_lane_data[BUS]),
       .read_address   ({p0.context_id, p0.group}),
-      .group_good     (cone_good),
       .seed_eta       (seed_position.eta),
       .seed_phi       (seed_position.phi),
-      .label_write    (label_write),
+      .group_good     (label_good),
       .label_clear    (label_clear),
       .label_address  (label_address),
       .labelling      (labelling),
