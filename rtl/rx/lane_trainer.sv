@@ -81,12 +81,14 @@ module lane_trainer
   timer_t                 wait_count;
   logic [FRAME_BITS-1:0]  frames;
   logic                   confirming;
+  logic                   expected;
   logic                   loadn, move, direction, cflag;
 
   logic [5:0]             position;
   logic [1:0]             offset;
   logic [3:0]             offset_match;   // offset, one-hot
   logic [6:0]             tap;
+  logic [7:0]             best_position;
 
   // ==========================================================================
   // Lane being trained
@@ -153,9 +155,20 @@ module lane_trainer
   assign sync_seen = match != '0;
   assign sync_here = early_here && late_here;
 
+  // Candidate data can hold the sync pattern at any bit, so an open search
+  // in traffic often starts from a false match and fails its tap. After a
+  // passing tap, and for the confirmation at the centre, the search looks
+  // only at the recorded position. If the pattern is not there within a
+  // frame, the same tap is searched again in the open.
+  logic search_hit, expected_hit, expected_miss, at_position;
+
+  assign search_hit    = state == SEARCH && !expected && sync_seen;
+  assign expected_hit  = state == SEARCH && expected && at_position && sync_here;
+  assign expected_miss = state == SEARCH && expected && !expected_hit && wait_count == SEARCH_END;
+
   // The offset is taken a cycle after the sync is seen, from the kept groups.
   // It is first used at the check, 63 cycles on.
-  logic       seen_last;
+  logic       seen_last, centred;
   logic [1:0] found_offset;
 
   always_comb begin
@@ -166,17 +179,20 @@ module lane_trainer
   end
 
   always_ff @(posedge clk) begin
-    seen_last <= state == SEARCH && sync_seen;
+    seen_last <= search_hit;
     if (seen_last) begin
       offset       <= found_offset;
       offset_match <= match_last;
+    end else if (centred) begin
+      offset       <= best_position[1:0];
+      offset_match <= 4'd1 << best_position[1:0];
     end
   end
 
   // ==========================================================================
   // Tap result
   // ==========================================================================
-  logic tap_done, tap_pass, scan_end, at_top, at_position, check, last_frame;
+  logic tap_done, tap_pass, scan_end, at_top, check, last_frame;
 
   // The tap last moved in STEP, at least two cycles before its result
   always_ff @(posedge clk)
@@ -187,12 +203,12 @@ module lane_trainer
   // The check falls on the link cycle recorded with the sync. It is known a
   // cycle ahead, and a new position never comes round in the next cycle.
   always_ff @(posedge clk)
-    at_position <= !(state == SEARCH && sync_seen) && link_next(cycle) == position;
+    at_position <= !search_hit && link_next(cycle) == position;
 
   assign check      = state == CHECK && at_position;
   assign last_frame = frames == FRAME_BITS'(PASS_FRAMES - 1);
   assign tap_pass   = check && sync_here && last_frame;
-  assign tap_done   = (state == SEARCH && !sync_seen && wait_count == SEARCH_END)
+  assign tap_done   = (state == SEARCH && !expected && !sync_seen && wait_count == SEARCH_END)
                    || (check && (!sync_here || last_frame));
 
   // ==========================================================================
@@ -211,6 +227,7 @@ module lane_trainer
   logic       extend, scan_pass, scan_fail;
 
   assign extend      = run_active && run_position == {position, offset};
+  assign centred     = state == CENTRE && best_found && tap == best_centre;
   assign next_length = extend ? length_next(run_length) : length_count(1);
   assign next_centre = extend ? run_centre + 7'(!run_odd) : tap;
 
@@ -227,8 +244,9 @@ module lane_trainer
     if (state == LOAD)
       best_found <= 1'b0;
     else if (tap_pass && !confirming && new_best) begin
-      best_found  <= 1'b1;
-      best_centre <= next_centre;
+      best_found    <= 1'b1;
+      best_centre   <= next_centre;
+      best_position <= {position, offset};
     end
 
   always_ff @(posedge clk) begin
@@ -262,7 +280,7 @@ module lane_trainer
   logic   restart;
 
   always_ff @(posedge clk) begin
-    restart <= reset || retrain || tap_done || state == STEP
+    restart <= reset || retrain || tap_done || expected_miss || state == STEP
             || (state inside {LOAD, SETTLE, CENTRE} && wait_count == SETTLE_END)
             || (state == CENTRE && (!best_found || tap == best_centre));
     timer   <= timer_next(wait_count);
@@ -281,13 +299,24 @@ module lane_trainer
   always_ff @(posedge clk) begin
     if (state == LOAD)
       confirming <= 1'b0;
-    else if (state == CENTRE && best_found && tap == best_centre)
+    else if (centred)
       confirming <= 1'b1;
 
-    if (state == SEARCH && sync_seen) begin
+    if (state == LOAD || expected_miss)
+      expected <= 1'b0;
+    else if (tap_done)
+      expected <= tap_pass;
+    else if (centred)
+      expected <= 1'b1;
+
+    if (search_hit)
       position <= cycle;
-      frames   <= FRAME_BITS'(1);
-    end else if (check && sync_here)
+    else if (centred)
+      position <= best_position[7:2];
+
+    if (search_hit || expected_hit)
+      frames <= FRAME_BITS'(1);
+    else if (check && sync_here)
       frames <= frames + 1'b1;
   end
 
@@ -324,7 +353,7 @@ module lane_trainer
             state <= SEARCH;
 
         SEARCH:
-          if (sync_seen)
+          if (search_hit || expected_hit)
             state <= CHECK;
 
         CHECK: ;
