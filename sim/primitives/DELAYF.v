@@ -50,8 +50,30 @@ module DELAYF #(
     // verilator lint_on BLKSEQ
 
     // Transport delay
+`ifdef VERILATOR
+    // An intra-assignment delay holds its process under this simulator, so
+    // every change of A during the delay would be lost once the delay exceeds
+    // one UI. The changes wait in a queue with their due times instead.
+    realtime due [$];
+    reg      value [$];
+
+    always @(A) begin
+        due.push_back($realtime + tap * TAP_STEP_PS / 1000.0);
+        value.push_back(A);
+    end
+
+    initial forever begin
+        wait (due.size() != 0);
+        if (due[0] > $realtime)
+            #(due[0] - $realtime);
+        delayed = value[0];
+        void'(due.pop_front());
+        void'(value.pop_front());
+    end
+`else
     always @(A)
         delayed <= #(tap * TAP_STEP_PS / 1000.0) A;
+`endif
 
     assign Z     = delayed;
     assign CFLAG = (DIRECTION === 1'b0 && tap == TAP_LAST) ||

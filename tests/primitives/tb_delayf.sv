@@ -25,6 +25,16 @@ module tb_delayf;
     DELAYF                   line_zero (.A(a), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
                                         .Z(z_zero), .CFLAG(cflag_zero));
 
+    // Long line fed faster than its delay
+    localparam real         UI      = 1.786;
+    localparam logic [63:0] PATTERN = 64'hbc5af00f3c96bce1;
+
+    reg  fast;
+    wire fast_z, fast_cflag;
+
+    DELAYF #(.DEL_VALUE(100)) line_long (.A(fast), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
+                                         .Z(fast_z), .CFLAG(fast_cflag));
+
     real a_rise, a_fall, z_rise, z_fall;
 
     always @(posedge a) a_rise = $realtime;
@@ -93,7 +103,24 @@ module tb_delayf;
         pulse_move(40);
         expect_taps(50, "forty steps up");
 
-        finish_test(12, 0, 0);
+        // Every bit survives a delay of 1.4 UI
+        fork
+            for (int bit_index = 0; bit_index < 64; bit_index++) begin
+                fast = PATTERN[bit_index];
+                #(UI);
+            end
+            begin
+                logic [63:0] seen;
+                #(100 * TAP + UI / 2);
+                for (int bit_index = 0; bit_index < 64; bit_index++) begin
+                    seen[bit_index] = fast_z;
+                    #(UI);
+                end
+                `CHECK(seen === PATTERN, $sformatf("tap 100 at one bit per UI: %h, sent %h", seen, PATTERN))
+            end
+        join
+
+        finish_test(13, 0, 0);
     end
 
     `TIMEOUT(20000.0)
