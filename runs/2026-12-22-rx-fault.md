@@ -56,7 +56,8 @@ reason. Under Verilator the DELAYF model drops input changes once its delay
 exceeds one UI, so the sync pattern never comes through at those taps. A
 64-bit pattern through the model at tap 72 came out as fc3df00f3c0f7ce1
 against bc5af00f3c96bce1 sent, while Icarus Verilog passed it intact at
-every tap. The usable scan therefore ends at tap 71 in simulation.
+every tap. The usable scan therefore ended at tap 71 in simulation, until
+the model was changed at 705ac86 to keep every change.
 
 ## 3 Fix
 
