@@ -185,9 +185,10 @@ once per event while its frames pass the arrival window. The report is the
 region's marker, which its receiver raises MARKER_BEAT - A(r) beats after the
 frame start, or for the first frame after alignment a pulse at the same beat.
 The engine keeps each region's last report as the engine cycle in which it
-was seen, and replays it once per event period. A report is kept for 2,048 to
-4,096 event periods, longer than a region's training, so a region that
-aligned and was then retrained still counts for its phase.
+was seen, and replays it once per event period. A report is kept for 4,096 to
+8,192 event periods (1.84 to 3.69 ms), longer than a region's training
+(1.23 ms in the board testbench with every tap of the delay line scanned), so
+a region that aligned and was then retrained still counts for its phase.
 
 For each region a with a kept report, N(a) is the number of regions whose
 report falls in the same engine cycle as a's or up to two cycles before or

@@ -36,7 +36,7 @@ module event_timer
 
   localparam int TAKE_PERIODS   = 16;
   localparam int RETAKE_PERIODS = 4;
-  localparam int MEMORY_BITS    = 11;      // a report is kept 2,048 to 4,096 periods
+  localparam int MEMORY_BITS    = 12;      // a report is kept 4,096 to 8,192 periods
   localparam int FREEZE_CYCLE   = 7;       // no read, status or tag falls here
   localparam int LOOP_CLEAR     = 59;      // start to release, so 88 cycles between starts
 
