@@ -146,29 +146,41 @@ module engine_pass #(
       if (copy_write[m])
         copy[copy_address[m]] <= copy_data[m];
 
+    // The reset clears the read register inside the EBR, so that the pt
+    // copy below holds a known value from the first pass.
     always_ff @(posedge clk)
-      if (reading)
+      if (reset)
+        stored <= '0;
+      else if (reading)
         stored <= copy[{context_id, row}];
 
     // ------------------------------------------------------------------------
     // Products
     // ------------------------------------------------------------------------
-    // The operands are zero outside the accumulate cycles, so the products
-    // are zero in the merge.
+    // The eta and u operands are zero outside the accumulate cycles, so the
+    // products are zero in the merge.
     logic [13:0]        operand_pt;
     logic signed [11:0] operand_eta;
     logic [9:0]         operand_u;
     logic signed [26:0] product_eta;
     logic [23:0]        product_u;
 
-    assign product_eta = $signed({1'b0, operand_pt}) * operand_eta;
-    assign product_u   = operand_pt * operand_u;
+    // The multipliers take their own copy of pt, which can be placed beside
+    // them while operand_pt stays by the carry chain. The copy is not
+    // cleared, which also keeps synthesis from merging it with operand_pt.
+    logic [13:0] multiplier_pt;
+
+    assign product_eta = $signed({1'b0, multiplier_pt}) * operand_eta;
+    assign product_u   = multiplier_pt * operand_u;
 
     always_ff @(posedge clk)
       if (reset || !multiplying)
         {operand_pt, operand_eta, operand_u} <= '0;
       else
         {operand_pt, operand_eta, operand_u} <= stored;
+
+    always_ff @(posedge clk)
+      multiplier_pt <= stored[35:22];
 
     // ------------------------------------------------------------------------
     // Label select
