@@ -236,7 +236,7 @@ pnr: $(SYNTH_JSON)
 	status=0
 	PLACEMENT_DUMP=$(PNR_DIR)/placed.json SLICE_LIMIT=$(SLICE_LIMIT) $(RUN) -t $(PNR_TIMEOUT) -e 'Device utilisation' $(PNR_DIR)/log -- \
 	    nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --threads 1 --seed $(SEED) \
-	    --pre-route flow/dump_placement.py \
+	    --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
 	    --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/orangery.config \
 	    || status=$$?
 	python3 tools/slice_fill.py --limit $(SLICE_LIMIT) $(PNR_DIR)/placed.json | tee $(PNR_DIR)/slices.txt || status=1

@@ -1,0 +1,33 @@
+# ============================================================================
+# floorplan.py : region of each engine and its axis unit
+# ============================================================================
+# Run by nextpnr with --pre-place. The device has its multipliers in three
+# rows (Y 10, 34 and 58), so an engine that the placer spreads over two rows
+# reaches multipliers across the die. Each engine and its axis unit are held
+# in one half of the band around one multiplier row, in ring order: regions
+# 0, 1 and 2 down the left side beside their input pins, 3, 4 and 5 up the
+# right side, so that ring neighbours sit side by side or one band apart.
+import re
+
+BANDS = ((1, 27), (28, 51), (52, 75))
+HALVES = ((1, 62), (63, 124))
+PLACE = {0: (0, 0), 1: (0, 1), 2: (0, 2), 3: (1, 2), 4: (1, 1), 5: (1, 0)}
+
+for region, (half, band) in PLACE.items():
+    x0, x1 = HALVES[half]
+    y0, y1 = BANDS[band]
+    ctx.createRectangularRegion("engine%d" % region, x0, y0, x1, y1)
+
+UNIT = re.compile(r"^core\.(?:g_engine|back\.g_axis)\[(\d)\]\.")
+counts = dict.fromkeys(PLACE, 0)
+for name, cell in ctx.cells:
+    match = UNIT.match(name)
+    if match:
+        region = int(match.group(1))
+        ctx.constrainCellToRegion(name, "engine%d" % region)
+        counts[region] += 1
+
+for region in sorted(counts):
+    if counts[region] == 0:
+        raise RuntimeError("floorplan: no cell of engine %d found" % region)
+    print("floorplan: %d cells of engine %d and its axis unit held in region engine%d" % (counts[region], region, region))
