@@ -235,3 +235,21 @@ specification and the test is planned.
        behind a slow one (passing). The case copy_then_next.txt passes but
        cannot reach the race in the RTL, where a request enters the FIFO only
        at its frame end.
+   * - DR26
+     - A lane trained on data frames takes the sync pattern from candidate
+       words at taps inside the eye, so its runs break, it is centred next to
+       a bit boundary, and a drifting lane then loses the region (section 5.1).
+     - high
+     - The tap after a passing one is checked at the recorded frame position
+       first, and the centre at the position of the best run.
+     - Long board testbench, files run with a board reset (passing, d263650,
+       runs/2026-12-22-rx-fault.md). No case places a lane near a boundary on
+       purpose.
+   * - DR27
+     - The engines and their multipliers spread over the die, because the
+       device has its multipliers in three rows and the board uses 134 of
+       156, so engine paths reach multipliers 100 tiles away.
+     - high
+     - Each engine and its axis unit are held in one half of the band around
+       one multiplier row, in ring order (flow/floorplan.py, section 16).
+     - Full-board placement (open until routed).

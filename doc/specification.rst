@@ -311,6 +311,11 @@ sets its delay to the centre of the eye and records the bit position of frame
 bit 0, which the fabric bit aligner then applies. A lane is trained when it has
 passed 4 further consecutive frames at the chosen tap.
 
+Candidate words can hold the sync pattern, so a lane that trains on data
+frames checks each tap after a passing one at the recorded frame position
+first, and the centre at the position of the best run. Only when the pattern
+is not there within one search window is the tap searched at every position.
+
 A region is aligned when its five lanes are trained and their frame starts
 agree within one link cycle. The region receiver removes the lane skew, so that
 beat k of all five lanes is written together.
