@@ -902,7 +902,7 @@ end with a busy error and change nothing.
 ==================
 
 The budget below sets the requirements' estimate beside the figure measured in
-the whole-board synthesis of commit c1744ef (hierarchy kept, synth_ecp5
+the whole-board synthesis of commit c3192ec (hierarchy kept, synth_ecp5
 -nowidelut). Sites count LUT4 plus two for each CCU2C and six for each
 DPR16X4, which is what each takes in the device's LUT sites. The requirements'
 figures are estimates and neither a floor nor a ceiling.
@@ -910,30 +910,40 @@ figures are estimates and neither a floor nor a ceiling.
 =================================  ==========  ========  ======  =====  ======
 Unit                               Estimate    Sites     FF      EBR    MULT18
 =================================  ==========  ========  ======  =====  ======
-Receive lanes and receivers (6)    4,500       4,468     2,496   12     0
-Region engines (6)                 33,000      47,430    33,870  60     96
-Axis and correction (6)            2,400       5,322     11,040  18     36
-Stitcher                           4,000       667       287     0      0
-Sorter and sums                    3,000       3,012     1,543   21     2
-Event timer and halo router        none        730       447     0      0
-Output buffer, framer, clocking    800         987       438     0      0
-Ethernet register host             2,500       1,085     884     3      0
+Receive lanes and receivers (6)    4,500       4,491     2,550   12     0
+Region engines (6)                 33,000      43,981    24,132  60     96
+Axis and correction (6)            2,400       6,312     4,560   18     36
+Stitcher                           4,000       670       287     0      0
+Sorter and sums                    3,000       3,006     1,543   21     2
+Event timer and halo router        none        1,043     676     0      0
+Output buffer, framer, clocking    800         1,360     692     0      0
+Ethernet register host             2,500       1,092     884     3      0
 Spy and playback, not built        1,200       none
-Total of the built units           51,400      63,701    51,005  114    134
+Total of the built units           51,400      61,955    35,324  114    134
 Device                                         83,640    83,640  208    156
 =================================  ==========  ========  ======  =====  ======
 
-Pack places the board in 67,940 LUT sites (81 %). The 4,239 sites above the
+Pack places the board in 64,690 LUT sites (77 %). The 2,735 sites above the
 sum of the cells are the carry cells that nextpnr adds at the start and end of
-every carry chain. The first placement filled 40,114 of the 41,820 logic slices
-(96 %), because each DPR16X4 takes three slices and flip-flops that no LUT of
-their slice feeds still take a slice position, and the board did not route.
-The slices, not the LUT sites, are therefore the budget, and they must stay
-below about 85 %. The engine remains the largest unit at 7,905 sites, of
-which its 24 cone-test lanes take about 4,200, its constituent pass about
-1,900, its seed tree 670 and its control about 1,300. The spy and playback
-buffers need about 50 EBR for 100 input events per region and 150 output
-frames, which the 94 free EBR hold.
+every carry chain. The logic slices, not the LUT sites, are the budget: a
+slice holds two LUTs and two flip-flops, the flip-flops of a slice share their
+clock, reset and enable, and each DPR16X4 takes three slices. Neither router finished on a placement
+that filled 96 % of the slices, so a placement must stay at or below 85 %
+(SLICE_LIMIT in the flow). The placement of commit 4ceb507, at the same
+77 % of the LUT sites, filled 89.1 % of the slices unconstrained and 84.9 %
+with the floorplan below. The engine is the largest unit at 7,330 sites, of
+which its 24 cone-test lanes take 3,670, its constituent pass 1,740, its seed
+tree 670 and its control 1,250.
+
+The device has its 156 multipliers in three rows (Y 10, 34 and 58) and the
+board uses 134, so each engine and its axis unit are held in one half of the
+band around one multiplier row (flow/floorplan.py). Regions 0, 1 and 2 lie
+down the left side beside their input pins and regions 3, 4 and 5 up the
+right side, so ring neighbours sit side by side or one band apart. The back
+end, the receivers and the host are placed freely in the rest of the die.
+
+The spy and playback buffers need about 50 EBR for 100 input events per region
+and 150 output frames, which the 94 free EBR hold.
 
 17 Reference Model
 ==================
