@@ -36,9 +36,12 @@ Trellis database, Verilator 5.046, Icarus Verilog, g++ and Python 3. The
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on a clean clone of commit 220595e with no HOME: 9 targets
-passed, 0 failed, in 16 minutes with its targets run side by side while place
-and route ran beside it. Its pack reported 67,940 of 83,640 LUT sites.
+`make ci` on a clean clone of commit 43459fe with no HOME passed 8 of its 9
+targets in about 20 minutes, beside two place-and-route runs. The faults
+target failed because planted fault F004 named an engine line that the area
+work had rewritten. The row now follows the new line and `make faults`
+catches it (3 caught, 1 equivalent). Its pack reported 64,690 of 83,640 LUT
+sites.
 
 ## Status
 
@@ -50,18 +53,18 @@ model that it ran. Targets are those of the requirements.
 | 99 % of the 12 leading unsegmented jets matched | met | 99.334 % by kept jets (98.941 % by the 12 sent) | runs/2026-12-21-matching.md, 7ea3b8c |
 | Bit-exact model with its tests | met | 1,807 checks pass | make model-cpp, 7ea3b8c |
 | Host request protocol model-checked | met | 14,402 and 5,868 states, each broken rule caught | make model, fb075d4 |
-| Engine loop at 107 MHz out of context | met | 121.4 and 128.3 MHz on seeds 1 and 2 | runs/2026-12-21-area-fit.md, b78cf9f |
-| Back end at 107 MHz out of context | open | 106.9 and 112.9 MHz on seeds 1 and 2 | runs/2026-12-21-area-fit.md, b78cf9f |
-| Receive logic at 187 MHz out of context (a third above 140 MHz) | open | 180.5, 175.7, 175.2 MHz on seeds 1 to 3 | runs/2026-12-21-area-fit.md, 83de745 |
+| Engine at 107 MHz out of context | met | 108.6, 112.3 and 113.1 MHz on seeds 1 to 3 | runs/2026-12-22-slice-fit.md, b7a02d4 |
+| Back end at 107 MHz out of context | open | not rerun since the axis change; the axis unit alone 109.1, 113.2, 108.9 MHz in its harness | runs/2026-12-22-slice-fit.md, 9ab7b6f |
+| Receive logic at 187 MHz out of context (a third above 140 MHz) | open | 179.1, 175.0, 186.4 MHz on seeds 1 to 3 | runs/2026-12-22-rx-fault.md, d263650 |
 | Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
-| Unit testbenches against the model | met | engine, receive path, back end, host pass | make sim, c1744ef |
-| Every jet, sum and status word bit-exact at the pins | met in simulation | 2,059 events, CRC error and lost lane included | tb/top short, c1744ef |
-| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840.000 UI on every frame of the short run and of the eight long runs (the files run fails on region 2, known issue 2) | tb/top short and long, 44c43b1 |
-| No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, c1744ef |
-| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 8212819 |
-| Every clock crossing listed and checked in the netlist | met, routed bounds open | 206 endpoints in 30 rows | make check-crossings, c1744ef |
-| Board fits the LFE5U-85F | open | 67,940 of 83,640 LUT sites (81 %) at pack, but 40,114 of 41,820 slices (96 %) placed | runs/2026-12-21-full-pnr.md, c1744ef |
-| Every clock met on the device, four seeds | open | no router finished; placement estimate 55.8 MHz for the 80 MHz engine clock | runs/2026-12-21-full-pnr.md, c1744ef |
+| Unit testbenches against the model | met | engine, receive path, back end, host pass | make ci, 43459fe |
+| Every jet, sum and status word bit-exact at the pins | met in simulation | 2,669 events in the short run, CRC error and lost lane included; long runs 6,387 passed, 0 failed | tb/top short at 43459fe, long at a166e24 |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840 UI on every frame of the short run and of the eight long runs, which move the divider edges, engine clock phase and phase region | tb/top, a166e24 |
+| No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 43459fe |
+| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 43459fe |
+| Every clock crossing listed and checked in the netlist | met, routed bounds open | 268 endpoints in 37 rows | make check-crossings, 43459fe |
+| Board fits the LFE5U-85F | met at placement | 64,690 of 83,640 LUT sites (77 %) at pack; 84.9 % of the slices placed with the floorplan (4ceb507) | runs/2026-12-22-slice-fit.md |
+| Every clock met on the device, four seeds | open | no routed result; placement estimate 54 MHz for the 80 MHz engine clock | runs/2026-12-22-full-pnr.md |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -69,21 +72,19 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. The board does not route. Its first placement (seed 1, static placer)
-   fills 96 % of the logic slices although pack reports 81 % of the LUT
-   sites, because each DPR16X4 takes three slices and the 51,005 flip-flops
-   (in 1,737 control sets) fill slices the LUTs leave. Neither router of
-   nextpnr finished within the session with either placer, and the placement
-   estimate for the engine clock is 55.8 MHz against 80 MHz. About 5,000
-   slices must go (lane slot RAM, pass accumulators, flip-flops added by the
-   area passes), so no routed Fmax, hold figure or crossing bound exists
-   (runs/2026-12-21-full-pnr.md).
-2. The long board testbench fails in its files run (`make tb-long-top` at
-   44c43b1: 471 passed, 524 failed). After the board reset at 935.8 us every
-   region retrains, but from 1,862.8 us region 2 is flagged bad in every event
-   while the model expects it to run, and it does not recover. The seven runs
-   that move the divider edges, the engine clock phase and the phase region
-   pass with every frame at 840 UI.
+1. The board has no routed result. With the floorplan its placement fills
+   84.9 % of the logic slices, but nextpnr estimates the engine clock at
+   about 54 MHz against 80 MHz after placement, and routing takes longer
+   than a session (runs/2026-12-22-full-pnr.md). The nets that span the most
+   of the die are broadcasts from central units to the six engines
+   (event_start, engine_reset, event_bank, the load index) and the halo
+   router's read address to the elastic buffers, none with a pipeline stage
+   ahead of the engines, and the latency budget has no spare cycle for one.
+2. The constituent pass uses 16 multipliers of its own in each engine and
+   the axis unit 6 more, where the plan shares 12 between them, so the board
+   uses 134 of the 156 multipliers against the requirements' estimate of 106.
+   The device has its multipliers in three rows, so the engines are held to
+   the bands around them (specification 16).
 3. The crossings read on a fixed schedule have small margins in simulation
    without routing delays: 4.24 ns from the write of the latest region's last
    word to its read at the earliest event start (C19), and 5.36 ns from the
@@ -95,13 +96,14 @@ here too.
    the regions align, and the halo router takes its aligned flags from tags
    that can be one event old. The lane-0 sync search of each receive side
    repeats the search of the region receivers (about 60 LUT4).
-5. The back end reaches 106.9 MHz out of context on seed 1 against 107 MHz,
-   on a path in the axis unit (zero count into the reciprocal EBR address,
-   9.35 ns). Seed 2 reaches 112.9 MHz.
-6. The region receiver reaches 175 to 181 MHz out of context against 187 MHz
-   (a third above 140 MHz). The worst paths run from the trainer's lane select
-   through the sync match to the tap enables, and from the CRC compare to the
-   lock state, about six LUT levels each.
+5. The back end was last placed out of context at b78cf9f (106.9 MHz on seed
+   1 against 107 MHz). The axis unit now reads the engine's jets directly, and
+   its worst harness seed gives 108.9 MHz, from the step enable through the S
+   select and zero count into the reciprocal EBR address.
+6. The region receiver reaches 175.0 to 186.4 MHz out of context against
+   187 MHz (a third above 140 MHz). The worst paths run from the trainer's
+   lane select through the sync match to the tap enables, and from the CRC
+   compare to the lock state, about six LUT levels each.
 7. The requirements ask for up to six jets per engine. With six iterations the
    matching target cannot be met (97.08 %), so each engine runs eight on a
    6-cycle loop (specification 7.2). The arithmetic is in the matching record.
@@ -121,8 +123,9 @@ here too.
 11. The host runs at 1000 Mb/s only. A host program that restarts without its
     last identifier gets no response or another request's stored response,
     and an eth_tx reset clears the last identifier (interface 4.6).
-12. Each axis unit takes about 907 LUT sites against the estimate of 400; the
-    E and F selects and shifters are about 500 LUT4 of it.
+12. Each axis unit takes 1,072 LUT sites against the estimate of 400. The
+    E and F normalization shifters are about 360 LUT4 and the S zero count
+    and mantissa about 160.
 13. nextpnr 0.11.1 reports no hold figures, and the routed bound of each clock
     crossing is not yet filled in.
 14. The ECLKBRIDGECS model never completes a switch away from a stopped clock.
@@ -139,3 +142,10 @@ here too.
 18. Release items not yet run: place and route at four seeds with every clock
     met, the long simulations with coverage, the netlist smoke test and the
     bitstream.
+19. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
+    the pass path from the multiplier operands through the 85-bit lane adder
+    into its distributed RAM.
+20. In the board testbench every region trains in 1.23 ms with the whole
+    delay range scanned. The event-phase reports are kept 1.84 to 3.69 ms,
+    so a region that retrains still counts for the phase, but the training
+    time on the device is not measured.
