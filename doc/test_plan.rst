@@ -31,11 +31,17 @@ Back-end testbench          axis, stitcher, sorter, framer   tb/back/run.sh
 Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
                             drop rules, resets of each side
 Board testbench             orangery_top from pins to pins   tb/top/run.sh
+Board testbench, long runs  divider start edges, engine      tb/top/run.sh long
+                            clock phase, phase region, a
+                            mistimed region aligned first
+                            (DR14, DR15), board reset
 Four-state run              unknown outputs after reset      tb/top_icarus/run.sh
 Constraint check            LPF against this documentation   make check-constraints
 Crossing check              clock crossings of the netlist   make check-crossings
                             against interface 3.6
 Planted faults              checks catch faults              make faults
+Slice fill                  placement at or below the slice  make pnr
+                            limit before routing
 ==========================  ===============================  =================
 
 2 Tests Planned
@@ -52,13 +58,6 @@ Commit in mid-traffic (DR7, DR13)      events in flight keep their bank, the
                                        model switches at COMMIT_EVENT, and a
                                        second commit during COMMIT_BUSY is
                                        refused
-Mistimed first region (DR14)           region 3 two crossings late and
-                                       aligned first, the phase taken from the
-                                       five others, only region 3 flagged and
-                                       retrained
-Divider phase (DR6, DR15)              840 UI after every lock with each
-                                       CLKDIVF start edge and every training
-                                       order
 CRC error near a border (DR16)         a corrupt candidate of region 2 beside
                                        region 1 leaves engine 1's jets as the
                                        model computes with region 2 absent
