@@ -399,9 +399,9 @@ C19  rx_sclk[s]  engine        memory (elastic_buffer,       elastic       allow
                                                                                                                               the address. Margins below.
 C20  rx_sclk[s]  engine        status (elastic_buffer,       elastic       allowed      core.g_region[*].buffer.status_read*  Sampled at the end of engine cycle 5 of     not yet routed
                                DPR16X4) into status_read     buffer                                                           the next event, by parity. Margin below.
-C21  engine      tx_sclk       board_toggle (event_timer)    toggle        none         core.frames.toggle_sample*            One change per event (450 ns), launched 3   not yet routed
+C21  engine      tx_sclk       board_toggle (event_timer)    toggle        none         core.frames.board.toggle_sample*      One change per event (450 ns), launched 3   not yet routed
                                into toggle_sample            handshake                                                        UI into a reference period. The cycle in
-                               (frame_timer)                                                                                  which it is seen sets the period number
+                               (board_time)                                                                                   which it is seen sets the period number
                                                                                                                               (specification 4.3), which holds while the
                                                                                                                               first stage takes it within 7 UI.
 C22  engine      tx_sclk       event_number (l1t_core) into  quasi-static  none         core.frames.number_meta*              Changes once per event period. Two stages.  not yet routed
@@ -427,9 +427,9 @@ C26  engine      tx_sclk       phase_toggle (event_timer)    toggle        none 
 C27  engine      tx_sclk       phase_time (event_timer)      quasi-static  allowed      core.frames.phase_copy*               Written at least 28 engine cycles before    not yet routed
                                into phase_copy                                                                                phase_toggle moves (C26) and then held.
                                (frame_timer)                                                                                  Loaded as that change is seen.
-C28  engine      rx_sclk[s]    board_toggle (event_timer)    toggle        none         core.g_side[*].toggle_sample*         As C21.                                     not yet routed
+C28  engine      rx_sclk[s]    board_toggle (event_timer)    toggle        none         core.g_side[*].board.toggle_sample*   As C21.                                     not yet routed
                                into toggle_sample            handshake
-                               (l1t_core)
+                               (board_time)
 C29  engine      rx_sclk[s]    phase_region (event_timer)    quasi-static  none         core.g_side[*].select_meta*           Changes only when the phase region          not yet routed
                                into select_meta (l1t_core)                                                                    changes. Two stages. A frame start
                                                                                                                               measured while it settles carries the
@@ -474,8 +474,8 @@ built, so their crossings are not listed yet.
 
 The reference markers (section 3.2) are PLL outputs sampled as data, so the
 check finds no register behind them and they have no row. Their first stages
-are g_side[*].marker_sample in l1t_core for each receive side,
-frames.marker_sample for tx_sclk and phase.parity_sample for the engine
+are g_side[*].board.marker_sample in l1t_core for each receive side,
+frames.board.marker_sample for tx_sclk and phase.parity_sample for the engine
 clock. Each takes the marker 1 UI (1.79 ns) from its edges in simulation, 3 UI
 in the engine clock, and the routed delay of the path less the insertion
 delay of the sampling clock must leave that inside the same UI.

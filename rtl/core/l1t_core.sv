@@ -179,45 +179,19 @@ module l1t_core
     localparam int FIRST = 3 * side;
 
     // Board time, as in the frame timer
-    logic [2:0] marker_sample, toggle_sample;
-    logic [2:0] gap;
     logic [4:0] period;
     logic [3:0] fine;
-    logic [4:0] fine_step;
-    logic       rise, board_seen, label_valid, carry, flip;
+    logic       label_valid, flip;
 
-    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
-      if (rx_reset[side]) begin
-        marker_sample <= '0;
-        toggle_sample <= '0;
-      end else begin
-        marker_sample <= {marker_sample[1:0], reference_marker[side]};
-        toggle_sample <= {toggle_sample[1:0], board_toggle};
-      end
-
-    assign rise       = marker_sample[1] && !marker_sample[2];
-    assign board_seen = toggle_sample[1] != toggle_sample[2];
-    assign fine_step  = 5'(fine) + 5'd4;
-    assign carry      = fine_step >= 5'd14;
-
-    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
-      if (rx_reset[side]) begin
-        gap         <= '0;
-        period      <= '0;
-        fine        <= '0;
-        label_valid <= 1'b0;
-      end else begin
-        gap <= rise ? 3'd1 : gap == 3'd7 ? gap : gap + 3'd1;
-        if (rise)
-          fine <= gap == 3'd4 ? 4'd7 : 4'd5;
-        else
-          fine <= carry ? 4'(fine_step - 5'd14) : fine_step[3:0];
-        if (board_seen) begin
-          period      <= fine >= 4'd3 && fine <= 4'd9 ? '0 : 5'd1;
-          label_valid <= 1'b1;
-        end else if (carry)
-          period <= period == 5'd17 ? '0 : period + 1'b1;
-      end
+    board_time board (
+      .clk              (rx_sclk[side]),
+      .reset            (rx_reset[side]),
+      .reference_marker (reference_marker[side]),
+      .board_toggle     (board_toggle),
+      .period           (period),
+      .fine             (fine),
+      .label_valid      (label_valid)
+    );
 
     // Region asked for, held for many events
     logic [2:0] select_meta, select;

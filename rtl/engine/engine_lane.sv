@@ -252,4 +252,29 @@ module engine_lane (
     1'b1, 6'b111111, cone_eta[2], cone_eta[0]
   };
 
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Schedule checks
+  // ==========================================================================
+  // verilator coverage_off
+
+  // The lane has no reset, so the checks wait for one clock edge, which lets
+  // the engine reset clear the strobes of the power-up state. A pass carries
+  // iteration 1 to 8 into the label stage and a clear carries 0.
+  // verilator lint_off PROCASSINIT
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    checking <= 1'b1;
+  // verilator lint_on PROCASSINIT
+
+  assert property (@(posedge clk) disable iff (!checking) label_clear |-> iteration == 4'd0)
+    else $error("label clear: clear of address %0d met a pass of iteration %0d in the label stage",
+                label_address, iteration);
+
+  assert property (@(posedge clk) disable iff (!checking) label_clear |-> !labelling)
+    else $error("label clear: labelling was high during the clear of address %0d", label_address);
+  // verilator coverage_on
+`endif
+
 endmodule

@@ -894,4 +894,105 @@ module region_engine
     assign jets[k] = {done_seed[k], sum_pt[k], sum_eta[k], sum_u[k]};
   end
 
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Schedule checks
+  // ==========================================================================
+  // verilator coverage_off
+
+  // Event period
+  logic [5:0] since_start;
+  logic       started;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      started <= 1'b0;
+    end else if (event_start) begin
+      assert (!started || since_start == 6'd0)
+        else $error("event period: event_start came %0d cycles into a %0d-cycle period",
+                    since_start, EVENT_CYCLES);
+      started     <= 1'b1;
+      since_start <= 6'd1;
+    end else begin
+      since_start <= since_start == 6'(EVENT_CYCLES - 1) ? 6'd0 : since_start + 6'd1;
+    end
+
+  // Load pairs
+  assert property (@(posedge clk) disable iff (reset)
+                   load_accept |=> !(load_accept && load_index[0] == $past(load_index[0])))
+    else $error("load pair: word %0d came in the cycle after a word of its own pair", load_index);
+
+  // Owner mask read
+  localparam logic [2:0] MASK_READ_PHASE = 3'd4;
+
+  assert property (@(posedge clk) disable iff (reset)
+                   |at_done |-> loop_phase == MASK_READ_PHASE && !(p2.valid && p2.group == 2'd0))
+    else $error("owner mask read: at_done fell on loop phase %0d with own pass update %0b",
+                loop_phase, p2.valid && p2.group == 2'd0);
+
+  // Held halo
+  assert property (@(posedge clk) disable iff (reset)
+                   p5.valid && p5.group == 2'd0 |->
+                   !(keep_valid && (keep_first || keep_turn) && keep_parity == p5.parity))
+    else $error("held halo: write to parity %0d landed between its own result and the next cycle",
+                p5.parity);
+
+  // Load maxima
+  // The maxima are read by the first seed and by its keep one cycle later.
+  // Every write before the read must come from the reading event's own load,
+  // which for an odd event means that the next event's word 0 is taken no
+  // earlier than the keep.
+  logic [1:0] maxima_context;
+  logic       maxima_written;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      maxima_written <= 1'b0;
+    end else begin
+      if (first_seed)
+        assert (maxima_written && maxima_context == p0.context_id)
+          else $error("load maxima: first seed of context %0d read maxima updated by context %0d",
+                      p0.context_id, maxima_context);
+      if (keep_valid && keep_first)
+        assert (maxima_written && maxima_context == p1.context_id)
+          else $error("load maxima: keep of context %0d read maxima updated by context %0d",
+                      p1.context_id, maxima_context);
+      if (load_restart || load_accept) begin
+        maxima_written <= 1'b1;
+        maxima_context <= load_restart ? which(at_load_first) : load_context;
+      end
+    end
+
+  // Constituent pass
+  // A pass takes 20 cycles from its start and the sweep after it another 8.
+  // While it runs, the labels it reads must be unlabelled (0) or 1 to 8.
+  localparam int PASS_SPACING = PASS_ROWS + 3 + 2 * PASS_LANES;
+  localparam int PASS_LENGTH  = PASS_ROWS + 3 + PASS_LANES;
+
+  logic [4:0] since_pass;
+  logic       pass_started;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      pass_started <= 1'b0;
+    end else begin
+      if (|at_pass) begin
+        assert (!pass_started || since_pass >= 5'(PASS_SPACING))
+          else $error("pass spacing: constituent pass started %0d cycles after the last one",
+                      since_pass);
+        pass_started <= 1'b1;
+        since_pass   <= 5'd1;
+      end else if (since_pass != 5'd31) begin
+        since_pass <= since_pass + 5'd1;
+      end
+
+      if (pass_started && since_pass <= 5'(PASS_LENGTH))
+        for (int i = 0; i < WORDS; i++)
+          assert (pass_label[i] <= 4'(ENGINE_JETS))
+            else $error("pass labels: lane %0d gave label %0d at address %0d", i, pass_label[i],
+                        pass_address);
+    end
+  // verilator coverage_on
+`endif
+
 endmodule
