@@ -32,16 +32,18 @@ are those of the build machine: Yosys with read_slang, nextpnr-ecp5 with the
 Trellis database, Verilator 5.046, Icarus Verilog, g++ and Python 3. The
 `build/` folder is made on first use, or may be a link to a cache.
 
+`make pnr SEED=n` places the board with the floorplan of flow/floorplan.py
+and stops before routing when the placement fills more than SLICE_LIMIT
+(85 %) of the logic slices, because the router did not finish on fuller
+placements.
+
 `make model` runs the Murphi models of the host's request protocol with
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` on a clean clone of commit 43459fe with no HOME passed 8 of its 9
-targets in about 20 minutes, beside two place-and-route runs. The faults
-target failed because planted fault F004 named an engine line that the area
-work had rewritten. The row now follows the new line and `make faults`
-catches it (3 caught, 1 equivalent). Its pack reported 64,690 of 83,640 LUT
-sites.
+`make ci` passed on a clean clone of commit 24ba2ab with no HOME: 9 targets
+passed, 0 failed, in 17 minutes while two place-and-route runs went on
+beside it. Its pack reported 64,719 of 83,640 LUT sites.
 
 ## Status
 
@@ -63,8 +65,8 @@ model that it ran. Targets are those of the requirements.
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 43459fe |
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 43459fe |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 268 endpoints in 37 rows | make check-crossings, 43459fe |
-| Board fits the LFE5U-85F | met at placement | 64,690 of 83,640 LUT sites (77 %) at pack; 84.9 % of the slices placed with the floorplan (4ceb507) | runs/2026-12-22-slice-fit.md |
-| Every clock met on the device, four seeds | open | no routed result; placement estimate 54 MHz for the 80 MHz engine clock | runs/2026-12-22-full-pnr.md |
+| Board fits the LFE5U-85F | met at placement | 64,690 of 83,640 LUT sites (77 %) at pack; 84.9 % and 84.6 % of the logic slices placed with the floorplan on seeds 1 and 2 | runs/2026-12-22-full-pnr.md, c3192ec |
+| Every clock met on the device, four seeds | open | no routed result; placement estimates 58.5 and 53.1 MHz for the 80 MHz engine clock on seeds 1 and 2 | runs/2026-12-22-full-pnr.md, c3192ec |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -72,11 +74,12 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. The board has no routed result. With the floorplan its placement fills
-   84.9 % of the logic slices, but nextpnr estimates the engine clock at
-   about 54 MHz against 80 MHz after placement, and routing takes longer
-   than a session (runs/2026-12-22-full-pnr.md). The nets that span the most
-   of the die are broadcasts from central units to the six engines
+1. The board has no routed result. With the floorplan its placements fill
+   84.9 % and 84.6 % of the logic slices on seeds 1 and 2, but nextpnr
+   estimates the engine clock at 58.5 and 53.1 MHz against 80 MHz after
+   placement, and router1 slowed to about ten arcs per second with 260,000
+   of 318,718 arcs left (runs/2026-12-22-full-pnr.md). The nets that span
+   the most of the die are broadcasts from central units to the six engines
    (event_start, engine_reset, event_bank, the load index) and the halo
    router's read address to the elastic buffers, none with a pipeline stage
    ahead of the engines, and the latency budget has no spare cycle for one.
@@ -138,7 +141,9 @@ here too.
 17. Repeated code remains where the duplicates scan finds it: the two Murphi
     models repeat their type declarations, because rumur reads one file per
     model, and the host transmitter spells out its frame byte positions case
-    by case.
+    by case. The scan also pairs short blocks of the same shape across the
+    RTL (port lists, two-stage synchronizers, the group and index decodes of
+    the axis unit), none of them an exact copy.
 18. Release items not yet run: place and route at four seeds with every clock
     met, the long simulations with coverage, the netlist smoke test and the
     bitstream.

@@ -67,3 +67,33 @@ latency budget gives the engines no spare cycle for a stage of their own.
 
 ## 4 Router
 
+Both runs went on to router1 with 318,718 arcs to route. At 01:10, when
+this record was written, neither had finished, and both had slowed to about
+ten arcs per second.
+
+| Run | Router time | Arcs remaining |
+|---|---|---|
+| seed 1, floorplan, router1 | 2,370 s | 260,364 |
+| seed 2, floorplan, router1 | 2,686 s | 251,187 |
+| 4ceb507 seed 1, no floorplan (89.1 % of the slices), router1 | 6,698 s | 92,365 |
+| c3192ec seed 2, floorplan, router2 | iteration 3 | 85,709 overused wires |
+
+The run without the floorplan had routed more of its arcs, because it
+started two hours earlier, but it had slowed the same way, from about 100 arcs
+per second in its first minutes to about 12. Router2 on the 4ceb507
+placement without the floorplan was stopped at iteration 16, when its
+overused wires had risen from 20,600 to 26,200.
+
+## 5 Next run
+
+The slices are now within the limit, so the router is limited by the nets
+that must cross the bands. The next changes are a register stage for the
+broadcasts into each engine, which needs a spare engine cycle in the latency
+budget, a local copy of the engine reset in each band, and the multipliers of
+the constituent pass shared with the axis unit as the plan intends, which
+would leave the engines more freedom than the three multiplier rows give.
+
+## 6 Not done
+
+No routed timing, hold figure, routed crossing bound or bitstream exists for
+the whole board. Seeds 3 and 4 were not started.
