@@ -56,7 +56,7 @@ model that it ran. Targets are those of the requirements.
 | Bit-exact model with its tests | met | 1,807 checks pass | make model-cpp, 7ea3b8c |
 | Host request protocol model-checked | met | 14,402 and 5,868 states, each broken rule caught | make model, fb075d4 |
 | Engine at 107 MHz out of context | met | 108.6, 112.3 and 113.1 MHz on seeds 1 to 3 | runs/2026-12-22-slice-fit.md, b7a02d4 |
-| Back end at 107 MHz out of context | open | not rerun since the axis change; the axis unit alone 109.1, 113.2, 108.9 MHz in its harness | runs/2026-12-22-slice-fit.md, 9ab7b6f |
+| Back end at 107 MHz out of context | open | 98.1, 96.1 and 101.5 MHz on seeds 1 to 3 in its harness (the axis unit alone 109.1, 113.2, 108.9 MHz at 9ab7b6f) | known issue 5, 24ba2ab |
 | Receive logic at 187 MHz out of context (a third above 140 MHz) | open | 179.1, 175.0, 186.4 MHz on seeds 1 to 3 | runs/2026-12-22-rx-fault.md, d263650 |
 | Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
 | Unit testbenches against the model | met | engine, receive path, back end, host pass | make ci, 43459fe |
@@ -99,10 +99,15 @@ here too.
    the regions align, and the halo router takes its aligned flags from tags
    that can be one event old. The lane-0 sync search of each receive side
    repeats the search of the region receivers (about 60 LUT4).
-5. The back end was last placed out of context at b78cf9f (106.9 MHz on seed
-   1 against 107 MHz). The axis unit now reads the engine's jets directly, and
-   its worst harness seed gives 108.9 MHz, from the step enable through the S
-   select and zero count into the reciprocal EBR address.
+5. The back end misses 107 MHz out of context since the axis unit reads the
+   engine's jets directly: 98.1, 96.1 and 101.5 MHz on seeds 1 to 3 at
+   24ba2ab, synthesized with the flow's script inside a harness with one
+   register on every input and output, which is not part of the design. The
+   worst path runs from jets_valid through the S select, the zero count and
+   the mantissa into the reciprocal EBR address (ten LUT levels, 2.07 ns of
+   routing from the one jets_valid register of the harness to axis unit 1).
+   On the board each axis unit takes jets_valid from its own engine in its own
+   band, which the harness does not model.
 6. The region receiver reaches 175.0 to 186.4 MHz out of context against
    187 MHz (a third above 140 MHz). The worst paths run from the trainer's
    lane select through the sync match to the tap enables, and from the CRC
