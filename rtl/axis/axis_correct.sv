@@ -49,17 +49,24 @@ module axis_correct
   // Issue control
   // ==========================================================================
   // Step s of an event is issued in cycle D + s, where D is the jets_valid
-  // cycle, and issuing[s] is high in that cycle.
+  // cycle, and issuing[s] is high in that cycle. direct is low from D + 1 to
+  // D + STEPS - 1 and high at all other times.
   logic [STEPS-1:1] issuing;
+  logic             issue;
+  logic             direct;
   logic             bank;
+
+  assign issue = jets_valid || |issuing;
 
   always_ff @(posedge clk)
     if (reset) begin
       issuing <= '0;
+      direct  <= 1'b1;
     end else begin
       issuing[1] <= jets_valid;
       for (int s = 2; s < STEPS; s++)
         issuing[s] <= issuing[s - 1];
+      direct <= !(jets_valid || |issuing[STEPS-2:1]);
     end
 
   always_ff @(posedge clk)
@@ -101,7 +108,7 @@ module axis_correct
     if (reset)
       valid <= '0;
     else
-      valid <= {valid[LATENCY-1:1], jets_valid || |issuing};
+      valid <= {valid[LATENCY-1:1], issue};
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
@@ -112,10 +119,26 @@ module axis_correct
     // field is read where it is used. S of step s is used in cycle D + s and
     // E and F in cycle D + s + 1. The last step of each comes from a register
     // that holds it in that cycle only and is cleared at all other times, so
-    // the pick is an OR of gated jets and that register.
+    // the pick of E and F is an OR of gated jets and that register.
+    //
+    // S is read straight from the engine while direct is high, which keeps
+    // jets_valid off the path to the reciprocal EBR. The steps between the
+    // first and the last come from next_pt, loaded a cycle ahead. Outside an
+    // event S is then the held jet 0, so raw_2 is cleared instead.
+    logic [20:0] next_pt;
     logic [20:0] last_pt;
     logic [32:0] last_eta;
     logic [30:0] last_u;
+
+    always_ff @(posedge clk)
+      if (issuing[STEPS-2]) begin
+        next_pt <= '0;
+      end else begin
+        next_pt <= jets[LANES + l].sum_pt;
+        for (int s = 2; s < STEPS - 1; s++)
+          if (issuing[s - 1])
+            next_pt <= jets[s * LANES + l].sum_pt;
+      end
 
     always_ff @(posedge clk)
       if (issuing[STEPS-2])
@@ -134,12 +157,7 @@ module axis_correct
 
     logic [20:0] sum_pt;
 
-    always_comb begin
-      sum_pt = last_pt | (jets_valid ? jets[l].sum_pt : '0);
-      for (int s = 1; s < STEPS - 1; s++)
-        if (issuing[s])
-          sum_pt = sum_pt | jets[s * LANES + l].sum_pt;
-    end
+    assign sum_pt = direct ? jets[l].sum_pt : next_pt | last_pt;
 
     // ------------------------------------------------------------------------
     // Leading zeros and mantissa
@@ -151,25 +169,28 @@ module axis_correct
     // The count is split as z = 7 q + r, with q the 7-bit group that holds
     // the leading one, and every shift is made by 7 q first and then by r.
     // A jet with S > 0 has r at most 6, so the shifters leave out the terms
-    // that only r = 7 would reach.
+    // that only r = 7 would reach. The shift by 4 is decoded from S beside the
+    // window multiplexer, and the shifts by 2 and 1 from the top bits of the
+    // value they shift, which keeps the path from S to the EBR address short.
     logic [1:0] group_shift;
     logic [2:0] group_zeros;
     logic [8:0] mantissa;
 
     always_comb begin
       logic [16:0] window, fine;
-      logic        upper, middle;
+      logic        upper, middle, by_4, by_2, by_1;
       upper       = sum_pt[20:14] != '0;
       middle      = sum_pt[13:7] != '0;
       group_shift = {!upper && !middle, !upper && middle};
       window      = upper ? sum_pt[20:4] : middle ? {sum_pt[13:0], 3'd0} : {sum_pt[6:0], 10'd0};
-      group_zeros = 3'd7;
-      for (int b = 10; b < 17; b++)
-        if (window[b])
-          group_zeros = 3'(16 - b);
-      fine        = group_zeros[2] ? {window[12:0], 4'd0} : window;
-      fine        = group_zeros[1] ? {fine[14:0], 2'd0} : fine;
-      fine        = group_zeros[0] ? {fine[15:0], 1'd0} : fine;
+      by_4        = sum_pt[20:17] == '0 && (sum_pt[16:14] != '0 || sum_pt[13:10] == '0
+                    && (sum_pt[9:7] != '0 || sum_pt[6:3] == '0));
+      fine        = by_4 ? {window[12:0], 4'd0} : window;
+      by_2        = fine[16:15] == '0;
+      fine        = by_2 ? {fine[14:0], 2'd0} : fine;
+      by_1        = !fine[16];
+      fine        = by_1 ? {fine[15:0], 1'd0} : fine;
+      group_zeros = {by_4, by_2, by_1};
       mantissa    = fine[15:7];
     end
 
@@ -247,9 +268,14 @@ module axis_correct
     always_ff @(posedge clk) begin
       eta_2        <= eta_scaled;
       u_2          <= u_scaled;
-      raw_2        <= raw_1;
       reciprocal_2 <= reciprocal_1;
     end
+
+    always_ff @(posedge clk)
+      if (valid[1])
+        raw_2 <= raw_1;
+      else
+        raw_2 <= '0;
 
     // ------------------------------------------------------------------------
     // Stage 3, axis products

@@ -434,13 +434,12 @@ module l1t_core
   logic [47:0] output_read_word;
   logic [8:0]  output_tag [2];
 
-  // The engines share one schedule, so engine 0's strobe stands for all six
   back_end back (
     .clk           (engine_clk),
     .reset         (engine_reset),
     .info_valid    (status_valid),
     .info          (info),
-    .jets_valid    (jets_valid[0]),
+    .jets_valid    (jets_valid),
     .jets          (jets),
     .owner_mask    (owner_mask),
     .ht_threshold  (ht_threshold),
@@ -530,8 +529,7 @@ module l1t_core
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{phy_mdio_in, pll_lock, jets_valid[1],
-                    jets_valid[2], jets_valid[3], jets_valid[4], jets_valid[5]};
+  assign unused = ^{phy_mdio_in, pll_lock};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

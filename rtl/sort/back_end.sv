@@ -16,8 +16,8 @@ module back_end
   input  logic              info_valid,
   input  event_info_t       info,
 
-  // The engines run in step, so one strobe serves all six
-  input  logic              jets_valid,
+  // The engines run in step and raise these in the same cycle
+  input  logic              jets_valid [REGIONS],
   input  engine_jet_t       jets [REGIONS][ENGINE_JETS],
   input  logic [WORDS-1:0]  owner_mask [REGIONS],
 
@@ -42,14 +42,20 @@ module back_end
   // event whose information is missing writes no tag and goes out idle.
   localparam int QUEUE = 4;
 
+  // Region 2 shares the lowest band of the die with the back end, so its
+  // strobes serve the central logic
+  localparam int CENTRAL = 2;
+
   event_info_t queue [QUEUE];
   logic [1:0]  write_pointer, read_pointer;
   logic [2:0]  queued;
+  logic        central_valid;
   logic        event_valid;
   event_info_t event_info;
 
-  assign event_valid = jets_valid && queued != '0;
-  assign event_info  = queue[read_pointer];
+  assign central_valid = jets_valid[CENTRAL];
+  assign event_valid   = central_valid && queued != '0;
+  assign event_info    = queue[read_pointer];
 
   always_ff @(posedge clk)
     if (info_valid)
@@ -99,7 +105,7 @@ module back_end
     ) axis (
       .clk           (clk),
       .reset         (reset),
-      .jets_valid    (jets_valid),
+      .jets_valid    (jets_valid[r]),
       .jets          (jets[r]),
       .event_bank    (event_info.bank),
       .table_write   (table_write),
@@ -127,13 +133,13 @@ module back_end
   stitcher stitch (
     .clk           (clk),
     .reset         (reset),
-    .jets_valid    (jets_valid),
+    .jets_valid    (central_valid),
     .owner_mask    (owner_mask),
-    .seeds_valid   (seeds_valid[0]),
+    .seeds_valid   (seeds_valid[CENTRAL]),
     .seed_group    (seed_group),
     .seed_index    (seed_index),
-    .records_valid (records_valid[0]),
-    .records_step  (records_step[0]),
+    .records_valid (records_valid[CENTRAL]),
+    .records_step  (records_step[CENTRAL]),
     .records       (records),
     .kept_valid    (kept_valid),
     .kept_step     (kept_step),
