@@ -93,16 +93,19 @@ module lane_trainer
   // ==========================================================================
   // Lane being trained
   // ==========================================================================
-  logic [3:0] raw, raw_last;
+  // The lane mux is registered to keep it out of the sync match, so the
+  // trainer sees every group one link cycle after the lanes do.
+  logic [3:0] selected, raw, raw_last;
 
   always_comb begin
-    raw = '0;
+    selected = '0;
     for (int index = 0; index < INPUT_LANES; index++)
       if (lane[index])
-        raw |= lane_raw[index];
+        selected |= lane_raw[index];
   end
 
   always_ff @(posedge clk) begin
+    raw      <= selected;
     raw_last <= raw;
     cflag    <= |(delay_cflag & lane);
   end
@@ -118,12 +121,12 @@ module lane_trainer
   // Sync search
   // ==========================================================================
   // Sync at bit offset c covers bits c to 7 of the last two groups and bits
-  // 0 to c - 1 of this one. The older part is compared a cycle ahead, so the
-  // lane mux and a short compare are all that is left before the tap result.
-  // After a lane change the groups are those of the previous lane for two
-  // cycles, which LOAD and SETTLE cover. The pattern has no self-overlap at
-  // shifts of 1 to 7 bits, so at most one offset matches at a time and no
-  // shifted copy of the sync can pass.
+  // 0 to c - 1 of this one. The older part is compared a cycle ahead, so a
+  // short compare of the newest group is all that is left before the tap
+  // result. After a lane change the groups are those of the previous lane
+  // for three cycles, which LOAD and SETTLE cover. The pattern has no
+  // self-overlap at shifts of 1 to 7 bits, so at most one offset matches at
+  // a time and no shifted copy of the sync can pass.
   function automatic logic newest_ok(input logic [3:0] group, input int candidate);
     return ((group ^ 4'(SYNC_GROUPS >> (8 - candidate))) & 4'((1 << candidate) - 1)) == '0;
   endfunction

@@ -51,14 +51,15 @@ module rx_lane
   // ==========================================================================
   // Frame strobe
   // ==========================================================================
-  // The count is zero in the link cycle in which the trainer saw the sync,
-  // and the trainer's load comes two cycles later, so the count starts at 2.
+  // The count is zero in the link cycle in which the sync reached the lane.
+  // The trainer sees it a cycle later and loads two cycles after that, so
+  // the count starts at 3.
   // The strobe is registered from count 62, so it is high at count 0, one
   // cycle ahead of beat 0 leaving the aligner register.
   link_count_t frame_count;
 
   always_ff @(posedge clk)
-    frame_count <= align_load ? link_count(2) : link_next(frame_count);
+    frame_count <= align_load ? link_count(3) : link_next(frame_count);
 
   // ==========================================================================
   // Deskew
