@@ -227,7 +227,9 @@ PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 
 # Neither router finished on a placement that filled 96 % of the logic slices,
 # so a placement above SLICE_LIMIT percent stops the run before routing.
-SLICE_LIMIT := 85
+# Placements of 85 to 89 % slowed the router only where an engine had been
+# scattered over a region with no room to spare.
+SLICE_LIMIT := 90
 
 pnr: $(SYNTH_JSON)
 	@$(call need,nextpnr-ecp5); $(call input,$(LPF))

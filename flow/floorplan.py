@@ -7,9 +7,13 @@
 # in one half of the band around one multiplier row, in ring order: regions
 # 0, 1 and 2 down the left side beside their input pins, 3, 4 and 5 up the
 # right side, so that ring neighbours sit side by side or one band apart.
+# The lowest band reaches the bottom of the die and shares its rows with the
+# back end. The strict legaliser scatters the cells of a region that has
+# little room to spare over the whole region, so the bands are as tall as the
+# multiplier rows allow.
 import re
 
-BANDS = ((1, 27), (28, 51), (52, 75))
+BANDS = ((1, 27), (28, 54), (55, 94))
 HALVES = ((1, 62), (63, 124))
 PLACE = {0: (0, 0), 1: (0, 1), 2: (0, 2), 3: (1, 2), 4: (1, 1), 5: (1, 0)}
 
