@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.py : region of each engine and its axis unit
+# floorplan.py : regions of the engines, receivers and transmit side
 # ============================================================================
 # Run by nextpnr with --pre-place. The device has its multipliers in three
 # rows (Y 10, 34 and 58), so an engine that the placer spreads over two rows
@@ -11,27 +11,67 @@
 # back end. The strict legaliser scatters the cells of a region that has
 # little room to spare over the whole region, so the bands are as tall as the
 # multiplier rows allow.
+#
+# The receivers of regions 1 and 4 and the transmit side (output buffer,
+# framer, frame timer and lane logic) are held in boxes beside their pins,
+# which are taken out of the engine regions. Left free, they were pushed
+# across the die by the engines around their pins.
 import re
 
-BANDS = ((1, 27), (28, 54), (55, 94))
+BANDS = ((1, 27), (28, 56), (57, 94))
 HALVES = ((1, 62), (63, 124))
 PLACE = {0: (0, 0), 1: (0, 1), 2: (0, 2), 3: (1, 2), 4: (1, 1), 5: (1, 0)}
+
+# Boxes as (x0, y0, x1, y1), inclusive
+BOXES = {
+    "receiver1": ((1, 31, 12, 44), re.compile(r"^core\.g_region\[1\]\.")),
+    "receiver4": ((113, 31, 124, 44), re.compile(r"^core\.g_region\[4\]\.")),
+    "transmit":  ((111, 57, 124, 72), re.compile(r"^(?:core\.framer|core\.frames|core\.back\.buffer|g_tx\[[0-6]\])\.")),
+}
+
+
+def inside(x, y, box):
+    x0, y0, x1, y1 = box
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+for name, (box, _) in BOXES.items():
+    ctx.createRectangularRegion(name, *box)
 
 for region, (half, band) in PLACE.items():
     x0, x1 = HALVES[half]
     y0, y1 = BANDS[band]
-    ctx.createRectangularRegion("engine%d" % region, x0, y0, x1, y1)
+    name = "engine%d" % region
 
-UNIT = re.compile(r"^core\.(?:g_engine|back\.g_axis)\[(\d)\]\.")
-counts = dict.fromkeys(PLACE, 0)
+    # The Python interface makes regions from rectangles only, so the region
+    # starts as the inner column, which no box reaches, and the rest of the
+    # rectangle is added bel by bel around the boxes
+    inner = x1 if half == 0 else x0
+    ctx.createRectangularRegion(name, inner, y0, inner, y1)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1 and location.x != inner and \
+                not any(inside(location.x, location.y, box) for box, _ in BOXES.values()):
+            ctx.addBelToRegion(name, bel)
+
+ENGINE = re.compile(r"^core\.(?:g_engine|back\.g_axis)\[(\d)\]\.")
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+counts = dict.fromkeys(["engine%d" % region for region in PLACE] + list(BOXES), 0)
 for name, cell in ctx.cells:
-    match = UNIT.match(name)
+    if cell.bel:
+        continue
+    match = ENGINE.match(name)
     if match:
-        region = int(match.group(1))
-        ctx.constrainCellToRegion(name, "engine%d" % region)
+        region = "engine" + match.group(1)
+    elif str(cell.type) in FABRIC:
+        region = next((box for box, (_, pattern) in BOXES.items() if pattern.match(name)), None)
+    else:
+        region = None
+    if region:
+        ctx.constrainCellToRegion(name, region)
         counts[region] += 1
 
 for region in sorted(counts):
     if counts[region] == 0:
-        raise RuntimeError("floorplan: no cell of engine %d found" % region)
-    print("floorplan: %d cells of engine %d and its axis unit held in region engine%d" % (counts[region], region, region))
+        raise RuntimeError("floorplan: no cell found for region %s" % region)
+    print("floorplan: %d cells held in region %s" % (counts[region], region))

@@ -35,6 +35,19 @@ module region_receiver
 );
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+  // The side's reset reaches one flip-flop per region, which is placed with
+  // the region, rather than every receiver cell across the die.
+  logic local_reset;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      local_reset <= 1'b1;
+    else
+      local_reset <= 1'b0;
+
+  // ==========================================================================
   // Lanes
   // ==========================================================================
   link_count_t                 cycle;
@@ -45,8 +58,8 @@ module region_receiver
 
   assign frame_wrap = cycle == link_count(LAST_BEAT);
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset)
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset)
       cycle <= link_count(0);
     else
       cycle <= link_next(cycle);
@@ -55,7 +68,7 @@ module region_receiver
     .SETTLE_CYCLES (SETTLE_CYCLES)
   ) trainer (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (local_reset),
     .retrain         (lane_retrain),
     .cycle           (cycle),
     .lane_raw        (lane_raw),
@@ -70,7 +83,7 @@ module region_receiver
   for (genvar lane = 0; lane < INPUT_LANES; lane++) begin : g_lane
     rx_lane lane_logic (
       .clk            (clk),
-      .reset          (reset),
+      .reset          (local_reset),
       .raw            (lane_raw[lane]),
       .frame_wrap     (frame_wrap),
       .retrain        (lane_retrain),
@@ -92,8 +105,8 @@ module region_receiver
   logic [2:0] retrain_sync;
   logic       retrain_request;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       tag_meta     <= '0;
       tag_sync     <= '0;
       retrain_sync <= '0;
@@ -121,8 +134,8 @@ module region_receiver
   assign tag_change = tag_sync != tag_last;
   assign phase_wrap = phase_count == 6'(LAST_BEAT);
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       tag_last        <= '0;
       phase_confirmed <= 1'b0;
     end else begin
@@ -132,7 +145,7 @@ module region_receiver
     end
 
   always_ff @(posedge clk)
-    if (reset || tag_change || phase_wrap)
+    if (local_reset || tag_change || phase_wrap)
       phase_count <= '0;
     else
       phase_count <= phase_count + 1'b1;
@@ -155,7 +168,7 @@ module region_receiver
 
   always_ff @(posedge clk) begin
     arrival   <= arrival_offset;
-    in_window <= !(reset || tag_change || phase_wrap) && WINDOW_MASK[7'(phase_count) + ~7'(arrival_offset)];
+    in_window <= !(local_reset || tag_change || phase_wrap) && WINDOW_MASK[7'(phase_count) + ~7'(arrival_offset)];
   end
 
   assign misaligned = frame_begin && phase_confirmed && !in_window;
@@ -175,8 +188,8 @@ module region_receiver
   assign lanes_ready = &lane_trained;
   assign late_ok     = (early_lanes | lane_frame_start) == '1 && (early_lanes & lane_frame_start) == '0;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       align_state  <= WAIT_LANES;
       lane_retrain <= 1'b0;
     end else begin
@@ -243,8 +256,8 @@ module region_receiver
   assign frame_begin = aligned && beat == link_count(0);
   assign frame_end   = frame_active && beat == link_count(LAST_BEAT);
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       frame_active <= 1'b0;
       frame_tag    <= '0;
     end else if (!aligned)
@@ -453,8 +466,8 @@ module region_receiver
 
   logic [1:0] marker_count;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge local_reset)
+    if (local_reset) begin
       marker       <= 1'b0;
       marker_count <= '0;
     end else if ((frame_active || frame_begin) && beat == MARKER_COUNT[arrival]) begin
