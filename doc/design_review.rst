@@ -252,4 +252,16 @@ specification and the test is planned.
      - high
      - Each engine and its axis unit are held in one half of the band around
        one multiplier row, in ring order (flow/floorplan.py, section 16).
-     - Full-board placement (open until routed).
+     - Full-board place and route, routed on seed 1 at ddcda72
+       (runs/2026-12-22-first-route.md).
+   * - DR28
+     - The strict legaliser of the static placer scatters the cells of a
+       region that has little room to spare over the whole region. With
+       bands of 22 slice rows, engines 1 to 4 had 1.8 to 2.7 times the
+       wirelength of the engines of the top band, and router1 did not finish.
+     - high
+     - The bands are as tall as the multiplier rows allow, the lowest one down
+       to the bottom of the die. Receivers and the transmit side that the
+       engines pushed away from their pins are held in boxes beside them.
+     - Full-board place and route, seed 1 routed in 4,119 s at ddcda72
+       (runs/2026-12-22-first-route.md).

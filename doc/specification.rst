@@ -928,10 +928,9 @@ sum of the cells are the carry cells that nextpnr adds at the start and end of
 every carry chain. The logic slices, not the LUT sites, are the budget: a
 slice holds two LUTs and two flip-flops, the flip-flops of a slice share their
 clock, reset and enable, and each DPR16X4 takes three slices. Neither router finished on a placement
-that filled 96 % of the slices, so a placement must stay at or below 85 %
-(SLICE_LIMIT in the flow). The placement of commit 4ceb507, at the same
-77 % of the LUT sites, filled 89.1 % of the slices unconstrained and 84.9 %
-with the floorplan below. The engine is the largest unit at 7,330 sites, of
+that filled 96 % of the slices, so a placement must stay at or below 90 %
+(SLICE_LIMIT in the flow). The first routed placement, at commit 88403cc with
+the floorplan below, filled 87.2 % of the slices. The engine is the largest unit at 7,330 sites, of
 which its 24 cone-test lanes take 3,670, its constituent pass 1,740, its seed
 tree 670 and its control 1,250.
 
@@ -939,8 +938,14 @@ The device has its 156 multipliers in three rows (Y 10, 34 and 58) and the
 board uses 134, so each engine and its axis unit are held in one half of the
 band around one multiplier row (flow/floorplan.py). Regions 0, 1 and 2 lie
 down the left side beside their input pins and regions 3, 4 and 5 up the
-right side, so ring neighbours sit side by side or one band apart. The back
-end, the receivers and the host are placed freely in the rest of the die.
+right side, so ring neighbours sit side by side or one band apart. The bands
+are rows 1 to 27, 28 to 56 and 57 to 94. The placer's strict legaliser
+scatters a region that has little room to spare over its whole area, so the
+bands are as tall as the multiplier rows allow, and the lowest band shares
+its rows with the back end. The receivers of regions 1 and 4 and the
+transmit side (output buffer, framer, frame timer and lane logic) are held in
+boxes beside their pins, which are cut out of the engine regions. The back
+end, the other receivers and the host are placed freely.
 
 The spy and playback buffers need about 50 EBR for 100 input events per region
 and 150 output frames, which the 94 free EBR hold.

@@ -195,4 +195,17 @@ module back_end
     .tag          (tag)
   );
 
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Schedule check
+  // ==========================================================================
+  // The central logic takes region 2's strobes for all six regions
+  // verilator coverage_off
+  for (genvar r = 0; r < REGIONS; r++) begin : g_strobe_check
+    assert property (@(posedge clk) disable iff (reset) jets_valid[r] == central_valid)
+      else $error("jets_valid of region %0d differs from region %0d", r, CENTRAL);
+  end
+  // verilator coverage_on
+`endif
+
 endmodule

@@ -32,10 +32,10 @@ are those of the build machine: Yosys with read_slang, nextpnr-ecp5 with the
 Trellis database, Verilator 5.046, Icarus Verilog, g++ and Python 3. The
 `build/` folder is made on first use, or may be a link to a cache.
 
-`make pnr SEED=n` places the board with the floorplan of flow/floorplan.py
-and stops before routing when the placement fills more than SLICE_LIMIT
-(85 %) of the logic slices, because the router did not finish on fuller
-placements.
+`make pnr SEED=n` places and routes the board with the floorplan of
+flow/floorplan.py and stops before routing when the placement fills more
+than SLICE_LIMIT (90 %) of the logic slices, because the router did not
+finish on a placement of 96 %.
 
 `make model` runs the Murphi models of the host's request protocol with
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
@@ -56,8 +56,8 @@ model that it ran. Targets are those of the requirements.
 | Bit-exact model with its tests | met | 1,807 checks pass | make model-cpp, 7ea3b8c |
 | Host request protocol model-checked | met | 14,402 and 5,868 states, each broken rule caught | make model, fb075d4 |
 | Engine at 107 MHz out of context | met | 108.6, 112.3 and 113.1 MHz on seeds 1 to 3 | runs/2026-12-22-slice-fit.md, b7a02d4 |
-| Back end at 107 MHz out of context | open | 98.1, 96.1 and 101.5 MHz on seeds 1 to 3 in its harness (the axis unit alone 109.1, 113.2, 108.9 MHz at 9ab7b6f) | known issue 5, 24ba2ab |
-| Receive logic at 187 MHz out of context (a third above 140 MHz) | open | 179.1, 175.0, 186.4 MHz on seeds 1 to 3 | runs/2026-12-22-rx-fault.md, d263650 |
+| Back end at 107 MHz out of context | met | 110.1, 109.4 and 114.7 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 99dc819 |
+| Receive logic at 187 MHz out of context (a third above 140 MHz) | met | 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 | runs/2026-12-22-first-route.md, 5a25bfe |
 | Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
 | Unit testbenches against the model | met | engine, receive path, back end, host pass | make ci, 43459fe |
 | Every jet, sum and status word bit-exact at the pins | met in simulation | 2,669 events in the short run, CRC error and lost lane included; long runs 6,387 passed, 0 failed | tb/top short at 43459fe, long at a166e24 |
@@ -65,8 +65,8 @@ model that it ran. Targets are those of the requirements.
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 43459fe |
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 43459fe |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 268 endpoints in 37 rows | make check-crossings, 43459fe |
-| Board fits the LFE5U-85F | met at placement | 64,690 of 83,640 LUT sites (77 %) at pack; 84.9 % and 84.6 % of the logic slices placed with the floorplan on seeds 1 and 2 | runs/2026-12-22-full-pnr.md, c3192ec |
-| Every clock met on the device, four seeds | open | no routed result; placement estimates 58.5 and 53.1 MHz for the 80 MHz engine clock on seeds 1 and 2 | runs/2026-12-22-full-pnr.md, c3192ec |
+| Board fits the LFE5U-85F | met | 64,719 of 83,640 LUT sites (77 %), placed and routed on seed 1 at 87.2 % of the logic slices | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
+| Every clock met on the device, four seeds | open | seed 1: engine_clk 83.4 of 80 MHz, tx_sclk 89.1, rx_sclk 139.1 and 126.4 of 140 MHz, Ethernet clocks met | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -74,15 +74,15 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. The board has no routed result. With the floorplan its placements fill
-   84.9 % and 84.6 % of the logic slices on seeds 1 and 2, but nextpnr
-   estimates the engine clock at 58.5 and 53.1 MHz against 80 MHz after
-   placement, and router1 slowed to about ten arcs per second with 260,000
-   of 318,718 arcs left (runs/2026-12-22-full-pnr.md). The nets that span
-   the most of the die are broadcasts from central units to the six engines
-   (event_start, engine_reset, event_bank, the load index) and the halo
-   router's read address to the elastic buffers, none with a pipeline stage
-   ahead of the engines, and the latency budget has no spare cycle for one.
+1. The board does not meet its link clocks on the device. The first routed
+   run (seed 1, RTL of 88403cc) reaches 89.1 MHz on tx_sclk and 139.1 and
+   126.4 MHz on the two rx_sclk clocks against 140 MHz, and 83.4 MHz on the
+   80 MHz engine clock (runs/2026-12-22-first-route.md). The worst paths are
+   mostly routing across the die: the transmit path from the framer to the
+   output buffer and back, a receiver pushed away from its pins, and a
+   side's reset. Commit 6a03e0e holds the transmit side and two receivers
+   beside their pins and gives each receiver a local reset, and its run had
+   not finished when this list was written.
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.
@@ -99,63 +99,57 @@ here too.
    the regions align, and the halo router takes its aligned flags from tags
    that can be one event old. The lane-0 sync search of each receive side
    repeats the search of the region receivers (about 60 LUT4).
-5. The back end misses 107 MHz out of context since the axis unit reads the
-   engine's jets directly: 98.1, 96.1 and 101.5 MHz on seeds 1 to 3 at
-   24ba2ab, synthesized with the flow's script inside a harness with one
-   register on every input and output, which is not part of the design. The
-   worst path runs from jets_valid through the S select, the zero count and
-   the mantissa into the reciprocal EBR address (ten LUT levels, 2.07 ns of
-   routing from the one jets_valid register of the harness to axis unit 1).
-   On the board each axis unit takes jets_valid from its own engine in its own
-   band, which the harness does not model.
-6. The region receiver reaches 175.0 to 186.4 MHz out of context against
-   187 MHz (a third above 140 MHz). The worst paths run from the trainer's
-   lane select through the sync match to the tap enables, and from the CRC
-   compare to the lock state, about six LUT levels each.
-7. The requirements ask for up to six jets per engine. With six iterations the
+5. The requirements ask for up to six jets per engine. With six iterations the
    matching target cannot be met (97.08 %), so each engine runs eight on a
    6-cycle loop (specification 7.2). The arithmetic is in the matching record.
-8. The 12 jets sent match 98.94 % of the reference jets, below 99 %. The
+6. The 12 jets sent match 98.94 % of the reference jets, below 99 %. The
    target is met on the jets kept by the stitcher (99.33 %). Jets ranked just
    below twelfth, and energy counted in two jets near a border, make the gap.
-9. The arrival window is checked against the engine's phase with one link
+7. The arrival window is checked against the engine's phase with one link
    cycle of crossing uncertainty, so it accepts plus or minus 3 link cycles at
    some clock phases where the specification gives 2.
-10. Not built: the host's targets in the datapath domains (settings shadow
+8. Not built: the host's targets in the datapath domains (settings shadow
    banks and commit, DR7 and DR13; STATUS, RETRAIN, counters, correction
    table), the spy and playback buffers (DR10), the reference-loss detector
    and fallback control, PHY management (MDIO), and the wide-cone collection.
    The host answers only BOARD_ID and VERSION, and ADDRESS elsewhere. Their
    rules are in the specification and the interface document and their tests
    in doc/test_plan.rst.
-11. The host runs at 1000 Mb/s only. A host program that restarts without its
-    last identifier gets no response or another request's stored response,
-    and an eth_tx reset clears the last identifier (interface 4.6).
-12. Each axis unit takes 1,072 LUT sites against the estimate of 400. The
+9. The host runs at 1000 Mb/s only. A host program that restarts without its
+   last identifier gets no response or another request's stored response,
+   and an eth_tx reset clears the last identifier (interface 4.6).
+10. Each axis unit takes 1,068 LUT sites against the estimate of 400. The
     E and F normalization shifters are about 360 LUT4 and the S zero count
     and mantissa about 160.
-13. nextpnr 0.11.1 reports no hold figures, and the routed bound of each clock
+11. nextpnr 0.11.1 reports no hold figures, and the routed bound of each clock
     crossing is not yet filled in.
-14. The ECLKBRIDGECS model never completes a switch away from a stopped clock.
+12. The ECLKBRIDGECS model never completes a switch away from a stopped clock.
     If the reference PLL output stops on a loss of reference, the fallback may
     hang the same way on the device. This is unchecked.
-15. tx[7] sits in bank 2, not bank 3, because nextpnr gives each bank its
+13. tx[7] sits in bank 2, not bank 3, because nextpnr gives each bank its
     lowest free edge clock and bank 3's transmit clock could not reach it.
-16. The Icarus run reads a Yosys-rewritten netlist of the RTL, which is more
+14. The Icarus run reads a Yosys-rewritten netlist of the RTL, which is more
     pessimistic about unknown values than the RTL.
-17. Repeated code remains where the duplicates scan finds it: the two Murphi
+15. Repeated code remains where the duplicates scan finds it: the two Murphi
     models repeat their type declarations, because rumur reads one file per
     model, and the host transmitter spells out its frame byte positions case
     by case. The scan also pairs short blocks of the same shape across the
     RTL (port lists, two-stage synchronizers, the group and index decodes of
     the axis unit), none of them an exact copy.
-18. Release items not yet run: place and route at four seeds with every clock
+16. Release items not yet run: place and route at four seeds with every clock
     met, the long simulations with coverage, the netlist smoke test and the
     bitstream.
-19. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
+17. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
     the pass path from the multiplier operands through the 85-bit lane adder
     into its distributed RAM.
-20. In the board testbench every region trains in 1.23 ms with the whole
+18. In the board testbench every region trains in 1.23 ms with the whole
     delay range scanned. The event-phase reports are kept 1.84 to 3.69 ms,
     so a region that retrains still counts for the phase, but the training
     time on the device is not measured.
+19. Between events each axis unit reads the S of its engine's held jet 0,
+    which is unknown in four-state simulation until the first event. The
+    records it then forms are not marked valid and not read, and the Icarus
+    run passes, but its non-valid record data can be unknown.
+20. The back end's central logic takes the strobes of region 2 for all six
+    regions, which holds because every engine raises them in the same cycle.
+    A simulation-only check in back_end stops the run when they differ.

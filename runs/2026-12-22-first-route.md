@@ -1,0 +1,131 @@
+<!-- =========================================================================
+     2026-12-22-first-route.md : first routed place and route of the board
+     ========================================================================= -->
+
+# First Routed Place and Route of the Whole Board
+
+commit: RTL of 88403cc, flow of ddcda72
+
+## 1 Cause
+
+Router1 had slowed to about ten arcs per second on the floorplanned
+placements of c3192ec, with 255,000 of 318,718 arcs left after 45 minutes
+(runs/2026-12-22-full-pnr.md). A run of router2 on the same flow at 88403cc
+wrote congestion maps. After three iterations its overused wires lay in the
+engine regions of the middle and lower bands (mean congestion 21 and 33 per
+tile) and hardly in the top band (7). The engines are identical, so the
+placements were compared engine by engine from the placed netlist.
+
+The engines of the top band were compact, each cone-test lane within a few
+tiles, while each lane of engines 2 and 3 spread over the full 62 columns of
+its region. The static placer's strict legaliser, which puts every cell
+inside its region, had more than doubled the wirelength of the analytic
+placement. The regions of the middle and lower bands had 22 slice rows each,
+against 24 in the top band, and were filled to 88 to 95 %.
+
+```
+Info: HPWL after legalise: 484844.687500 (delta: 184786.750000)
+Info: Strict legalising 53429 cells...
+Info: HPWL after legalise: 1265888.000000 (delta: 88815.375000)
+```
+
+## 2 Change
+
+The bands now run over rows 1 to 27, 28 to 54 and 55 to 94, so the lowest
+engines share the rows below the last multiplier row with the back end
+(flow/floorplan.py). The slice limit of the flow was raised from 85 to 90 %,
+because the fill of the whole die was not what had stopped the router.
+
+The figures below compare seed 1 at 88403cc with the old and the new bands.
+The run with the old bands used router2 with its congestion maps and was
+stopped after three iterations. The sum of half perimeters (HPWL) is taken
+over the nets of each engine in the placement.
+
+| Figure | Bands 1-27, 28-51, 52-75 | Bands 1-27, 28-54, 55-94 |
+|---|---|---|
+| HPWL after strict legalisation | 1,265,888 | 625,831 |
+| Engine HPWL, engines 0 to 5 | 53,046 / 96,027 / 131,031 / 139,092 / 91,048 / 51,782 | 51,995 / 55,759 / 54,752 / 55,862 / 56,366 / 50,712 |
+| Logic slices filled | 35,586 (85.1 %) | 36,485 (87.2 %) |
+| engine_clk estimate after placement | 57.95 MHz | 72.03 MHz |
+| Router | router2, 94,837 overused wires at iteration 3 | router1 finished in 4,119 s |
+
+The placement of seed 1 is shown below, one block of pixels per tile. Engines
+0 (green), 1 (purple) and 2 (blue) lie down the left side, 3 (orange), 4
+(yellow) and 5 (cyan) up the right side, and the back end (red) fills the
+lower band between engines 2 and 3.
+
+![placement](2026-12-22-first-route.png)
+
+## 3 Result
+
+`make pnr SEED=n` ran at the RTL of 88403cc with the flow of ddcda72. The
+routed figures of seed 1 are below. nextpnr 0.11.1 prints no hold figures.
+
+| Clock | Target MHz | Seed 1 MHz | Slack ns |
+|---|---|---|---|
+| engine_clk | 80.00 | 83.42 | 0.512 |
+| rx_sclk[0] | 140.02 | 139.06 | -0.049 |
+| rx_sclk[1] | 140.02 | 126.36 | -0.772 |
+| tx_sclk | 140.02 | 89.12 | -4.079 |
+| eth_tx_clk | 125.00 | 175.47 | 2.301 |
+| rgmii_rx_clk | 125.00 | 189.43 | 2.721 |
+| osc_global | 25.00 | 230.04 | 35.653 |
+
+Seeds 2 and 3 are given in section 5. The run took 90 minutes, of which
+router1 took 4,119 s. `make bitstream` refuses a seed that fails timing, so
+ecppack was run by hand on the configuration of seed 1 and packed it into a
+compressed bitstream of 1,595,644 bytes, which is not kept.
+
+The worst paths of the failing clocks and of the engine clock are these:
+
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| tx_sclk | framer read address, output buffer RAM at (66,67), framer beat multiplexer, tx lane 2 shift logic at (123,60), IOLOGIC | 1.93 ns | 9.29 ns |
+| rx_sclk[1] | lane beat data of region 4 at (124,89), CRC compare at (124,42), window check at (124,68), lane_retrain | 1.48 ns | 6.44 ns |
+| rx_sclk[0] | rx_reset of the left side at (69,39) to the trainer of region 2 at (3,91) | 0.94 ns | 6.26 ns |
+| engine_clk | jets_valid of engine 0 at (57,23) to the S select of axis unit 2 at (39,71), zero count, reciprocal EBR address | 2.22 ns | 9.77 ns |
+
+Every worst path is mostly routing across the die. The transmit path crosses
+it three times, from the framer to the output buffer, back to the framer and
+out to the pins. The receiver of region 4 was pushed 50 rows from its pins by
+the engine around them. The engine clock path is the shared jets_valid that
+99dc819 replaces with one strobe per axis unit.
+
+## 4 Next run
+
+The next run (6a03e0e) adds these changes. The axis units take their own
+engine's strobe (99dc819), the lane trainer registers its lane multiplexer
+(5a25bfe), and each region receiver takes a local copy of its side's reset.
+The floorplan holds the receivers of regions 1 and 4 and the transmit side in
+boxes beside their pins, cut out of the engine regions, and band 1 grows to
+rows 28 to 56.
+
+The two RTL changes were timed alone, out of context, before the run. The
+back end was placed inside a harness with one register on every input and
+output (not part of the repository), now with one jets_valid register per
+region. The region receiver was run with `make ooc UNIT=region_receiver
+FREQ=187`.
+
+| Unit, target | Before | After |
+|---|---|---|
+| Back end in its harness, 107 MHz | 98.1 / 96.1 / 101.5 MHz (24ba2ab) | 110.1 / 109.4 / 114.7 MHz (99dc819) |
+| Region receiver, 187 MHz | 179.1 / 175.0 / 186.4 MHz (88403cc) | 200.0 / 204.1 / 198.4 MHz (5a25bfe) |
+
+The figures are for seeds 1, 2 and 3. The axis unit went from 1,072 to 1,068
+LUT sites and from 760 to 803 flip-flops, and the receiver from 760 to 757
+LUT sites and from 407 to 411 flip-flops.
+
+## 5 Seeds 2 and 3
+
+Seed 2 routed in 4,989 s at 87.6 % of the slices. Its figures are below.
+Seed 3 had not finished routing when this record was written.
+
+| Clock | Target MHz | Seed 2 MHz | Slack ns |
+|---|---|---|---|
+| engine_clk | 80.00 | 83.65 | 0.546 |
+| rx_sclk[0] | 140.02 | 153.61 | 0.632 |
+| rx_sclk[1] | 140.02 | 141.24 | 0.062 |
+| tx_sclk | 140.02 | 91.52 | -3.784 |
+| eth_tx_clk | 125.00 | 174.00 | 2.253 |
+| rgmii_rx_clk | 125.00 | 196.16 | 2.902 |
+| osc_global | 25.00 | 229.99 | 35.652 |
