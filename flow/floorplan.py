@@ -22,7 +22,10 @@ BANDS = ((1, 27), (28, 56), (57, 94))
 HALVES = ((1, 62), (63, 124))
 PLACE = {0: (0, 0), 1: (0, 1), 2: (0, 2), 3: (1, 2), 4: (1, 1), 5: (1, 0)}
 
-# Boxes as (x0, y0, x1, y1), inclusive
+# Boxes as (x0, y0, x1, y1), inclusive. Only their logic slices are taken
+# from the engine regions, because the boxes cross multiplier and block RAM
+# rows that the engines need whole.
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 BOXES = {
     "receiver1": ((1, 31, 12, 44), re.compile(r"^core\.g_region\[1\]\.")),
     "receiver4": ((113, 31, 124, 44), re.compile(r"^core\.g_region\[4\]\.")),
@@ -35,8 +38,16 @@ def inside(x, y, box):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+capacity = {}
+
 for name, (box, _) in BOXES.items():
     ctx.createRectangularRegion(name, *box)
+    capacity[name] = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if inside(location.x, location.y, box):
+            kind = str(ctx.getBelType(bel))
+            capacity[name][kind] = capacity[name].get(kind, 0) + 1
 
 for region, (half, band) in PLACE.items():
     x0, x1 = HALVES[half]
@@ -48,15 +59,19 @@ for region, (half, band) in PLACE.items():
     # rectangle is added bel by bel around the boxes
     inner = x1 if half == 0 else x0
     ctx.createRectangularRegion(name, inner, y0, inner, y1)
+    capacity[name] = {}
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        if x0 <= location.x <= x1 and y0 <= location.y <= y1 and location.x != inner and \
-                not any(inside(location.x, location.y, box) for box, _ in BOXES.values()):
-            ctx.addBelToRegion(name, bel)
+        kind = str(ctx.getBelType(bel))
+        boxed = kind in FABRIC and any(inside(location.x, location.y, box) for box, _ in BOXES.values())
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1 and not boxed:
+            capacity[name][kind] = capacity[name].get(kind, 0) + 1
+            if location.x != inner:
+                ctx.addBelToRegion(name, bel)
 
 ENGINE = re.compile(r"^core\.(?:g_engine|back\.g_axis)\[(\d)\]\.")
-FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 counts = dict.fromkeys(["engine%d" % region for region in PLACE] + list(BOXES), 0)
+demand = {region: {} for region in counts}
 for name, cell in ctx.cells:
     if cell.bel:
         continue
@@ -70,8 +85,16 @@ for name, cell in ctx.cells:
     if region:
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1
+        kind = str(cell.type)
+        demand[region][kind] = demand[region].get(kind, 0) + 1
 
+# The strict legaliser searches without end for a cell that its region
+# cannot hold, so the region sizes are checked here
 for region in sorted(counts):
     if counts[region] == 0:
         raise RuntimeError("floorplan: no cell found for region %s" % region)
+    for kind, number in sorted(demand[region].items()):
+        if number > capacity[region].get(kind, 0):
+            raise RuntimeError("floorplan: region %s holds %d %s sites for %d cells"
+                               % (region, capacity[region].get(kind, 0), kind, number))
     print("floorplan: %d cells held in region %s" % (counts[region], region))
