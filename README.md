@@ -66,7 +66,7 @@ model that it ran. Targets are those of the requirements.
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 43459fe |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 268 endpoints in 37 rows | make check-crossings, 43459fe |
 | Board fits the LFE5U-85F | met | 64,719 of 83,640 LUT sites (77 %), placed and routed on seed 1 at 87.2 % of the logic slices | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
-| Every clock met on the device, four seeds | open | seed 1: engine_clk 83.4 of 80 MHz, tx_sclk 89.1, rx_sclk 139.1 and 126.4 of 140 MHz, Ethernet clocks met | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
+| Every clock met on the device, four seeds | open | seeds 1 to 3: engine_clk 83.4, 83.7 and 81.6 of 80 MHz, tx_sclk 89.1, 91.5 and 94.3 of 140 MHz, rx_sclk met on one seed of three, Ethernet clocks met | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -80,9 +80,10 @@ here too.
    80 MHz engine clock (runs/2026-12-22-first-route.md). The worst paths are
    mostly routing across the die: the transmit path from the framer to the
    output buffer and back, a receiver pushed away from its pins, and a
-   side's reset. Commit 6a03e0e holds the transmit side and two receivers
+   side's reset. Commit 72c42ec holds the transmit side and two receivers
    beside their pins and gives each receiver a local reset, and its run had
-   not finished when this list was written.
+   not finished when this list was written. Seeds 2 and 3 of the first run
+   reach 91.5 and 94.3 MHz on tx_sclk.
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.

@@ -93,12 +93,23 @@ the engine around them. The engine clock path is the shared jets_valid that
 
 ## 4 Next run
 
-The next run (6a03e0e) adds these changes. The axis units take their own
+The next run (72c42ec) adds these changes. The axis units take their own
 engine's strobe (99dc819), the lane trainer registers its lane multiplexer
 (5a25bfe), and each region receiver takes a local copy of its side's reset.
 The floorplan holds the receivers of regions 1 and 4 and the transmit side in
 boxes beside their pins, cut out of the engine regions, and band 1 grows to
 rows 28 to 56.
+
+Its first attempt, at 6a03e0e, never left the strict legalisation of the
+multipliers and block RAMs. The boxes had taken every site inside them from
+the engine regions, multiplier sites included, and left engine 3 with 21
+sites for its 22 multipliers. From 72c42ec the boxes take only logic slices,
+and flow/floorplan.py stops with an error when a region holds fewer sites of
+a kind than the cells held in it, which it does on that floorplan:
+
+```
+RuntimeError: floorplan: region engine3 holds 21 MULT18X18D sites for 22 cells
+```
 
 The two RTL changes were timed alone, out of context, before the run. The
 back end was placed inside a harness with one register on every input and
@@ -117,15 +128,18 @@ LUT sites and from 407 to 411 flip-flops.
 
 ## 5 Seeds 2 and 3
 
-Seed 2 routed in 4,989 s at 87.6 % of the slices. Its figures are below.
-Seed 3 had not finished routing when this record was written.
+Seeds 2 and 3 routed in 4,989 s and 6,087 s, at 87.6 % and 87.3 % of the
+slices. Their figures are below.
 
-| Clock | Target MHz | Seed 2 MHz | Slack ns |
+| Clock | Target MHz | Seed 2 MHz | Seed 3 MHz |
 |---|---|---|---|
-| engine_clk | 80.00 | 83.65 | 0.546 |
-| rx_sclk[0] | 140.02 | 153.61 | 0.632 |
-| rx_sclk[1] | 140.02 | 141.24 | 0.062 |
-| tx_sclk | 140.02 | 91.52 | -3.784 |
-| eth_tx_clk | 125.00 | 174.00 | 2.253 |
-| rgmii_rx_clk | 125.00 | 196.16 | 2.902 |
-| osc_global | 25.00 | 229.99 | 35.652 |
+| engine_clk | 80.00 | 83.65 | 81.57 |
+| rx_sclk[0] | 140.02 | 153.61 | 147.10 |
+| rx_sclk[1] | 140.02 | 141.24 | 134.64 |
+| tx_sclk | 140.02 | 91.52 | 94.30 |
+| eth_tx_clk | 125.00 | 174.00 | 153.56 |
+| rgmii_rx_clk | 125.00 | 196.16 | 184.91 |
+| osc_global | 25.00 | 229.99 | 214.18 |
+
+On every seed tx_sclk misses by 3.5 to 4.1 ns, and the receive clocks pass or
+miss by less than 0.8 ns depending on where the receivers landed.
