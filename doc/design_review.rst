@@ -205,7 +205,9 @@ specification and the test is planned.
        and after it at the phases of DR15.
      - high
      - The framer reads every word one link cycle later, 8.0 ns after the
-       write at the default phases (interface 3.6, C23).
+       write at the default phases (interface 3.6, C23). Only the first beat
+       of jet 0 keeps that read, and every other beat is read a link cycle
+       earlier into a register, where the words have 7 ns or more.
      - Crossing check in CI (passing). With the output frame placed on board
        time, jet 0 is sampled 5.36 ns after its write at the latest event
        start, in simulation without routing delays (open until routed).

@@ -410,9 +410,11 @@ C22  engine      tx_sclk       event_number (l1t_core) into  quasi-static  none 
                                                                                                                               before the next change.
 C23  engine      tx_sclk       words (output_buffer,         elastic       allowed      core.framer.jet_sent*                 Jet j is written at the end of engine       not yet routed
                                DPR16X4) read by              buffer                     g_tx[*].lane_io.*                     cycle D + 11 + j (specification section
-                               output_framer into the                                                                         7.6) and sampled by the gearbox and the UI
-                               gearbox and jet_sent                                                                           shift registers of its lane in the beat
-                                                                                                                              that sends its first bits. Margins below.
+                               output_framer into                                       core.framer.jet_ahead*                7.6). The first beat of jet 0 is sampled
+                               jet_ahead, the gearbox                                                                         by the gearbox and the UI shift registers
+                               and jet_sent                                                                                   of its lane in the beat that sends it, and
+                                                                                                                              every other beat one link cycle earlier by
+                                                                                                                              jet_ahead. Margins below.
 C24  engine      tx_sclk       tag (output_buffer) into      elastic       allowed      core.framer.data_frame*               Written when the event enters the back end  not yet routed
                                data_frame (output_framer)    buffer                                                           and compared at its frame start. Margin
                                                                                                                               below.
@@ -505,6 +507,11 @@ C23       sums word                                 46.43 ns          board, ear
 C23       status word                               130.4 ns          board, earlier frame timer
 C24       frame tag                                 117.9 ns          board, earlier frame timer
 ========  ========================================  ================  =====================================
+
+The framer now reads every beat but the first beat of jet 0 one link cycle
+(7.14 ns) earlier than in these runs, into jet_ahead, so the margins of the
+other words are 7.14 ns smaller than measured. This is derived, not measured,
+and leaves jet 1, the next word written, about 7.1 ns.
 
 The rows marked earlier frame timer were measured before the frame start was
 computed from the measured frame start, when jet 0 had 1.79 ns. Jet 0 now has

@@ -61,8 +61,10 @@ module output_buffer
   // sorter's jet as it is, so the winner select reaches it without a
   // multiplexer. Jets 8 to 11, the sums and the status sit in the upper RAM,
   // which is written one cycle later from registered inputs. The framer
-  // samples those words 41 ns or more after this write in the board
-  // testbench, against 8 ns for jet 0 after its own.
+  // reads those words a link cycle before their first beat, 34 ns or more
+  // after this write (41 ns measured in the board testbench for a read in
+  // the first beat, less one link cycle), against 8 ns for jet 0, whose
+  // first beat is read in the cycle that sends it.
   logic        late_jet, late_sums;
   logic [2:0]  late_index;
   logic [47:0] late_jet_data, late_sums_data;

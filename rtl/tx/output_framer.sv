@@ -20,12 +20,9 @@ module output_framer
 );
 
   localparam int LAST_BEAT   = EVENT_LINK_CYCLES - 1;
-  localparam int FIRST_WORD  = 3;
   localparam int LAST_WORD   = 44;
-  localparam int CRC_FIRST   = 2;
   localparam int CRC_LAST    = 59;
   localparam int CRC_HIGH    = 61;
-  localparam int CRC_LOW     = 62;
 
   // Lane group bits in time order 1011 and 1100 of the sync pattern
   localparam logic [15:0] SYNC_FIRST  = 16'hDDDD;
@@ -47,17 +44,14 @@ module output_framer
   endfunction
 
   // ==========================================================================
-  // Frame strobe
+  // Frame settings
   // ==========================================================================
-  // The strobe and the frame settings are registered here, and tx_data is
-  // driven from the beat logic without an output register. Beat b still
-  // reaches tx_data b + 1 cycles after frame_start, but every word is read
-  // one cycle later than through an output register, which gives jet 0 one
-  // more link cycle after the engine writes it. The gearbox registers its
-  // inputs on the same edge that an output register would have used.
+  // The number and the fallback and idle flags are taken with frame_start,
+  // and the tag is compared in the next cycle, the one that sends beat 0.
   logic       start;
-  logic [7:0] start_number;
-  logic       start_fallback, start_idle;
+  logic [7:0] number;
+  logic       backup, idle, data_frame;
+  logic       tag_match;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -65,25 +59,33 @@ module output_framer
     else
       start <= frame_start;
 
-  always_ff @(posedge clk) begin
-    start_number   <= event_number;
-    start_fallback <= fallback;
-    start_idle     <= idle_request;
-  end
+  always_ff @(posedge clk)
+    if (frame_start) begin
+      number <= event_number;
+      backup <= fallback;
+      idle   <= idle_request;
+    end
+
+  assign tag_match = tag[number[0]] == {1'b1, number};
+
+  always_ff @(posedge clk)
+    if (reset)
+      data_frame <= 1'b0;
+    else if (start)
+      data_frame <= tag_match && !backup && !idle;
 
   // ==========================================================================
   // Beat count
   // ==========================================================================
-  // start marks the cycle that drives beat 0. Decodes are registered for the
-  // beat that follows, and a strobe overrides them. The count is reset
-  // asynchronously, so the gearbox takes zero words while the domain is in
-  // reset.
+  // Every beat is loaded into an output register one cycle before it is
+  // sent, so the count runs from frame_start and describes the beat being
+  // loaded. The count is reset asynchronously, so the gearbox takes zero
+  // words while the domain is in reset.
   logic       running;
-  logic [5:0] beat, next_beat;
+  logic [5:0] beat;
   logic       ends;
 
-  assign ends      = !start && (!running || beat == 6'(LAST_BEAT));
-  assign next_beat = start ? 6'd1 : beat + 6'd1;
+  assign ends = !frame_start && (!running || beat == 6'(LAST_BEAT));
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -91,137 +93,138 @@ module output_framer
       beat    <= '0;
     end else begin
       running <= !ends;
-      beat    <= next_beat;
+      beat    <= frame_start ? 6'd1 : beat + 6'd1;
     end
 
-  typedef enum logic [2:0] {SECOND_SYNC, HEADER, WORD, ZERO, CRC_HIGH_HALF, CRC_LOW_HALF} kind_t;
-
-  // Kind, word and chunk of the beat on output, stepped at fixed beats so
-  // that no decode needs a range compare or a division
-  kind_t      kind, next_kind;
-  logic [2:0] chunk, next_chunk;
+  // Kind of the beat, one flag each, low outside a running frame. The flags
+  // are decoded from the count of the beat before, so no decode waits for
+  // the increment. The one-hot chunk is zero outside the words of a data
+  // frame, so that it alone selects the read word.
+  logic       second_sync, header, crc_high, crc_low, in_crc;
+  logic [2:0] chunk;
   logic [3:0] word, next_word;
-  logic       in_crc, next_in_crc;
 
-  always_comb begin
-    next_kind   = kind;
-    next_chunk  = {chunk[1:0], chunk[2]};
-    next_word   = chunk[2] ? word + 4'd1 : word;
-    next_in_crc = in_crc;
-    case (next_beat)
-      6'd1:               begin
-                            next_kind   = SECOND_SYNC;
-                            next_in_crc = 1'b0;
-                          end
-      6'(CRC_FIRST):      begin
-                            next_kind   = HEADER;
-                            next_in_crc = 1'b1;
-                          end
-      6'(FIRST_WORD):     begin
-                            next_kind  = WORD;
-                            next_chunk = 3'b001;
-                            next_word  = '0;
-                          end
-      6'(LAST_WORD + 1):  next_kind = ZERO;
-      6'(CRC_LAST + 1):   next_in_crc = 1'b0;
-      6'(CRC_HIGH):       next_kind = CRC_HIGH_HALF;
-      6'(CRC_LOW):        next_kind = CRC_LOW_HALF;
-      default: ;
-    endcase
-  end
+  assign next_word = header ? '0 : chunk[2] ? word + 4'd1 : word;
 
-  always_ff @(posedge clk) begin
-    kind   <= next_kind;
-    chunk  <= next_chunk;
-    word   <= next_word;
-    in_crc <= next_in_crc;
-  end
-
-  // ==========================================================================
-  // Frame settings, taken at the strobe
-  // ==========================================================================
-  logic [7:0] number;
-  logic       parity, data_frame, backup;
-  logic       tag_match;
-
-  assign tag_match = tag[start_number[0]] == {1'b1, start_number};
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      data_frame <= 1'b0;
-    end else if (start) begin
-      number     <= start_number;
-      parity     <= start_number[0];
-      backup     <= start_fallback;
-      data_frame <= tag_match && !start_fallback && !start_idle;
+      second_sync <= 1'b0;
+      header      <= 1'b0;
+      crc_high    <= 1'b0;
+      crc_low     <= 1'b0;
+      in_crc      <= 1'b0;
+      chunk       <= '0;
+    end else begin
+      second_sync <= frame_start;
+      header      <= !frame_start && second_sync;
+      crc_high    <= !frame_start && running && beat == 6'(CRC_HIGH - 1);
+      crc_low     <= !frame_start && crc_high;
+      in_crc      <= !frame_start && (second_sync || in_crc && beat != 6'(CRC_LAST));
+      if (frame_start || beat == 6'(LAST_WORD))
+        chunk <= '0;
+      else if (header)
+        chunk <= {2'b00, data_frame};
+      else
+        chunk <= {chunk[1:0], chunk[2]};
     end
 
   always_ff @(posedge clk)
-    read_address <= {start ? start_number[0] : parity, next_word};
+    word <= next_word;
+
+  // The address leads the count by a cycle, so each word is on read_word
+  // in the cycle that loads its first beat
+  always_ff @(posedge clk)
+    read_address <= {number[0], next_word};
 
   // ==========================================================================
   // Beats
   // ==========================================================================
-  logic [15:0] chunk_data;
-  logic [15:0] jet_beat, reserved_beat;
+  // Jet 0 is written by the engines too late to be loaded a cycle ahead, so
+  // its first beat goes from read_word to the lanes in the cycle that sends
+  // it, past the output register. The register takes a copy of that beat a
+  // cycle early, which may be caught in the write and is never sent.
+  // jet_ahead is kept by name, so that the crossing check finds it
+  (* keep *) logic [15:0] jet_ahead;
+  logic [15:0] reserved_ahead;
+  logic [15:0] word_beat, reserved_next, jet_next;
+  (* keep *) logic [15:0] fixed_beat;
+  (* keep *) logic [2:0]  select;
+  logic        direct;
   logic [31:0] jet_crc, reserved_crc;
+  logic [31:0] jet_crc_next, reserved_crc_next;
 
-  assign chunk_data = {16{chunk[0]}} & read_word[47:32]
-                    | {16{chunk[1]}} & read_word[31:16]
-                    | {16{chunk[2]}} & read_word[15:0];
+  // The chunk is zero in every other beat, so the word beat is simply
+  // merged with the fixed beats. The select and the fixed beat are kept
+  // apart, so that the read word passes two LUT levels to the register.
+  assign select    = frame_start ? 3'b000 : chunk;
+  assign word_beat = reversed({16{select[0]}} & read_word[47:32]
+                            | {16{select[1]}} & read_word[31:16]
+                            | {16{select[2]}} & read_word[15:0]);
 
   always_comb begin
-    jet_beat      = '0;
-    reserved_beat = '0;
-    if (start) begin
-      jet_beat      = SYNC_FIRST;
-      reserved_beat = SYNC_FIRST;
-    end else if (running) begin
-      case (kind)
-        SECOND_SYNC: begin
-          jet_beat      = SYNC_SECOND;
-          reserved_beat = SYNC_SECOND;
-        end
-        HEADER: begin
-          jet_beat      = reversed({number, 6'd0, backup, !data_frame});
-          reserved_beat = reversed({number, 6'd0, backup, 1'b1});
-        end
-        WORD:          jet_beat = data_frame ? reversed(chunk_data) : 16'd0;
-        CRC_HIGH_HALF: begin
-          jet_beat      = reversed(jet_crc[31:16]);
-          reserved_beat = reversed(reserved_crc[31:16]);
-        end
-        CRC_LOW_HALF: begin
-          jet_beat      = reversed(jet_crc[15:0]);
-          reserved_beat = reversed(reserved_crc[15:0]);
-        end
-        default: ;
-      endcase
+    fixed_beat    = {16{second_sync}} & SYNC_SECOND
+                  | {16{header}}      & reversed({number, 6'd0, backup, !data_frame})
+                  | {16{crc_high}}    & reversed(jet_crc_next[31:16])
+                  | {16{crc_low}}     & reversed(jet_crc[15:0]);
+    reserved_next = {16{second_sync}} & SYNC_SECOND
+                  | {16{header}}      & reversed({number, 6'd0, backup, 1'b1})
+                  | {16{crc_high}}    & reversed(reserved_crc_next[31:16])
+                  | {16{crc_low}}     & reversed(reserved_crc[15:0]);
+    if (frame_start) begin
+      fixed_beat    = SYNC_FIRST;
+      reserved_next = SYNC_FIRST;
     end
   end
+
+  assign jet_next = word_beat | fixed_beat;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      jet_ahead      <= '0;
+      reserved_ahead <= '0;
+      direct         <= 1'b0;
+    end else begin
+      jet_ahead      <= jet_next;
+      reserved_ahead <= reserved_next;
+      direct         <= !frame_start && chunk[0] && word == '0;
+    end
 
   // ==========================================================================
   // Outputs and CRC
   // ==========================================================================
-  // The CRC runs one beat behind, on registered copies of the beats, and is
-  // complete when the outputs carry beat 61.
-  logic [15:0] jet_sent, reserved_sent;
+  // The CRC runs one beat behind, on a registered copy of the jet beat, so
+  // the high CRC beat is loaded from its next value. It is set to its initial
+  // value in the idle cycle before the header is taken, so that no
+  // multiplexer lies ahead of the step. Every reserved beat inside the CRC
+  // but the header is zero, so the reserved CRC needs no copy.
+  logic [15:0] jet_beat, jet_sent;
   logic        crc_first, crc_update;
+  logic        crc_first_ahead, crc_update_ahead;
+
+  assign jet_beat = direct ? reversed(read_word[47:32]) : jet_ahead;
+
+  assign jet_crc_next      = crc_step(jet_crc, jet_sent);
+  assign reserved_crc_next = crc_step(reserved_crc,
+                                      crc_first ? reversed({number, 6'd0, backup, 1'b1}) : '0);
 
   always_ff @(posedge clk) begin
-    jet_sent      <= jet_beat;
-    reserved_sent <= reserved_beat;
-    crc_first     <= running && !start && kind == HEADER;
-    crc_update    <= running && !start && in_crc;
-    if (crc_update) begin
-      jet_crc      <= crc_step(crc_first ? CRC_INIT : jet_crc, jet_sent);
-      reserved_crc <= crc_step(crc_first ? CRC_INIT : reserved_crc, reserved_sent);
+    jet_sent         <= jet_beat;
+    crc_first_ahead  <= !frame_start && header;
+    crc_update_ahead <= !frame_start && in_crc;
+    crc_first        <= crc_first_ahead;
+    crc_update       <= crc_update_ahead;
+    if (crc_first_ahead) begin
+      jet_crc      <= CRC_INIT;
+      reserved_crc <= CRC_INIT;
+    end else if (crc_update) begin
+      jet_crc      <= jet_crc_next;
+      reserved_crc <= reserved_crc_next;
     end
   end
 
   for (genvar lane = 0; lane < OUTPUT_LANES; lane++) begin : g_lane
     assign tx_data[lane]                = jet_beat[4 * lane +: 4];
-    assign tx_data[OUTPUT_LANES + lane] = reserved_beat[4 * lane +: 4];
+    assign tx_data[OUTPUT_LANES + lane] = reserved_ahead[4 * lane +: 4];
   end
 
 endmodule
