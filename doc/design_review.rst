@@ -263,7 +263,7 @@ specification and the test is planned.
        wirelength of the engines of the top band, and router1 did not finish.
      - high
      - The bands are as tall as the multiplier rows allow, the lowest one down
-       to the bottom of the die. Receivers and the transmit side that the
-       engines pushed away from their pins are held in boxes beside them.
+       to the bottom of the die. The floorplan script checks that every
+       region holds sites for its cells.
      - Full-board place and route, seed 1 routed in 4,119 s at ddcda72
        (runs/2026-12-22-first-route.md).

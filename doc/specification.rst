@@ -939,13 +939,11 @@ board uses 134, so each engine and its axis unit are held in one half of the
 band around one multiplier row (flow/floorplan.py). Regions 0, 1 and 2 lie
 down the left side beside their input pins and regions 3, 4 and 5 up the
 right side, so ring neighbours sit side by side or one band apart. The bands
-are rows 1 to 27, 28 to 56 and 57 to 94. The placer's strict legaliser
+are rows 1 to 27, 28 to 54 and 55 to 94. The placer's strict legaliser
 scatters a region that has little room to spare over its whole area, so the
 bands are as tall as the multiplier rows allow, and the lowest band shares
-its rows with the back end. The receivers of regions 1 and 4 and the
-transmit side (output buffer, framer, frame timer and lane logic) are held in
-boxes beside their pins, which are cut out of the engine regions. The back
-end, the other receivers and the host are placed freely.
+its rows with the back end. The back end, the receivers and the host are
+placed freely.
 
 The spy and playback buffers need about 50 EBR for 100 input events per region
 and 150 output frames, which the 94 free EBR hold.

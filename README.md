@@ -58,6 +58,7 @@ model that it ran. Targets are those of the requirements.
 | Engine at 107 MHz out of context | met | 108.6, 112.3 and 113.1 MHz on seeds 1 to 3 | runs/2026-12-22-slice-fit.md, b7a02d4 |
 | Back end at 107 MHz out of context | met | 110.1, 109.4 and 114.7 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 99dc819 |
 | Receive logic at 187 MHz out of context (a third above 140 MHz) | met | 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 | runs/2026-12-22-first-route.md, 5a25bfe |
+| Transmit side at 187 MHz out of context | open | 187.7, 187.7 and 185.1 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 7f12df7 |
 | Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
 | Unit testbenches against the model | met | engine, receive path, back end, host pass | make ci, 43459fe |
 | Every jet, sum and status word bit-exact at the pins | met in simulation | 2,669 events in the short run, CRC error and lost lane included; long runs 6,387 passed, 0 failed | tb/top short at 43459fe, long at a166e24 |
@@ -75,15 +76,18 @@ Each entry gives the reason. The open targets of the status table are listed
 here too.
 
 1. The board does not meet its link clocks on the device. The first routed
-   run (seed 1, RTL of 88403cc) reaches 89.1 MHz on tx_sclk and 139.1 and
-   126.4 MHz on the two rx_sclk clocks against 140 MHz, and 83.4 MHz on the
-   80 MHz engine clock (runs/2026-12-22-first-route.md). The worst paths are
-   mostly routing across the die: the transmit path from the framer to the
-   output buffer and back, a receiver pushed away from its pins, and a
-   side's reset. Commit 72c42ec holds the transmit side and two receivers
-   beside their pins and gives each receiver a local reset, and its run had
-   not finished when this list was written. Seeds 2 and 3 of the first run
-   reach 91.5 and 94.3 MHz on tx_sclk.
+   run (RTL of 88403cc) reaches 89.1, 91.5 and 94.3 MHz on tx_sclk against
+   140 MHz on seeds 1 to 3, and rx_sclk misses on seeds 1 and 3 by up to
+   0.8 ns (runs/2026-12-22-first-route.md). The worst paths are mostly
+   routing across the die: the transmit path from the framer to the output
+   buffer and back, a receiver pushed away from its pins, and a side's reset.
+   The RTL changes made since (one strobe per axis unit, the trainer's lane
+   register, a local reset per receiver and the transmit beat register) were
+   timed out of context only, and the whole board has not been placed and
+   routed with them. A floorplan that held the transmit side and two
+   receivers in boxes beside their pins did not reach the router (the record
+   gives both attempts), so the floorplan is back to the bands of the routed
+   run.
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.
@@ -154,3 +158,8 @@ here too.
 20. The back end's central logic takes the strobes of region 2 for all six
     regions, which holds because every engine raises them in the same cycle.
     A simulation-only check in back_end stops the run when they differ.
+21. The transmit side's beat register takes a copy of the first beat of
+    jet 0 one link cycle before it is sent, which can fall in the engine's
+    write of that word. The copy is never sent, because that beat goes to the
+    lanes straight from the output buffer, but the register can go metastable.
+    The transmit harness reaches 185.1 MHz on one seed of three against 187.

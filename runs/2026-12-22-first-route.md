@@ -93,38 +93,57 @@ the engine around them. The engine clock path is the shared jets_valid that
 
 ## 4 Next run
 
-The next run (72c42ec) adds these changes. The axis units take their own
+The next run was to add these changes. The axis units take their own
 engine's strobe (99dc819), the lane trainer registers its lane multiplexer
-(5a25bfe), and each region receiver takes a local copy of its side's reset.
-The floorplan holds the receivers of regions 1 and 4 and the transmit side in
-boxes beside their pins, cut out of the engine regions, and band 1 grows to
-rows 28 to 56.
+(5a25bfe), and each region receiver takes a local copy of its side's reset
+(6a03e0e). A floorplan change held the receivers of regions 1 and 4 and the
+transmit side in boxes beside their pins, cut out of the engine regions, and
+band 1 grew to rows 28 to 56. That floorplan did not reach the router.
 
-Its first attempt, at 6a03e0e, never left the strict legalisation of the
-multipliers and block RAMs. The boxes had taken every site inside them from
-the engine regions, multiplier sites included, and left engine 3 with 21
-sites for its 22 multipliers. From 72c42ec the boxes take only logic slices,
-and flow/floorplan.py stops with an error when a region holds fewer sites of
-a kind than the cells held in it, which it does on that floorplan:
+At 6a03e0e the run never left the strict legalisation of the multipliers and
+block RAMs. The boxes had taken every site inside them from the engine
+regions, multiplier sites included, and left engine 3 with 21 sites for its
+22 multipliers. At 72c42ec the boxes took only logic slices, and the
+placements legalised to 609,567 to 624,020 of HPWL on seeds 1 to 4, but the
+annealing refinement then took more than 25 minutes for its first five
+iterations, where ddcda72 took about 7 minutes for twenty. The runs were
+stopped at 06:00 without routing, and the cause was not found. The floorplan
+went back to the bands of ddcda72, with the region check below added, so
+that `make pnr` repeats the placement of this record.
+
+flow/floorplan.py now stops with an error when a region holds fewer sites of
+a kind than the cells held in it. On the boxed floorplan of 6a03e0e it gave
+the line below, and a band moved below its multiplier row gives the same
+error for engine 2.
 
 ```
 RuntimeError: floorplan: region engine3 holds 21 MULT18X18D sites for 22 cells
 ```
 
-The two RTL changes were timed alone, out of context, before the run. The
-back end was placed inside a harness with one register on every input and
-output (not part of the repository), now with one jets_valid register per
-region. The region receiver was run with `make ooc UNIT=region_receiver
-FREQ=187`.
+The RTL changes were timed alone, out of context. The back end was placed
+inside a harness with one register on every input and output, now with one
+jets_valid register per region. The transmit side (output buffer, framer and
+eight lanes, with the gearbox replaced by flip-flops) was placed in a harness
+with tx_sclk at 187 MHz and the engine clock at 107 MHz. Neither harness is
+part of the repository. The region receiver was run with `make ooc
+UNIT=region_receiver FREQ=187`. After the transmit change every beat but the
+first beat of jet 0 is loaded into a register a link cycle before it is sent,
+and that beat alone goes from the output buffer to the lanes directly, so no
+word is read earlier than the crossing allows (interface 3.6, C23).
 
 | Unit, target | Before | After |
 |---|---|---|
 | Back end in its harness, 107 MHz | 98.1 / 96.1 / 101.5 MHz (24ba2ab) | 110.1 / 109.4 / 114.7 MHz (99dc819) |
 | Region receiver, 187 MHz | 179.1 / 175.0 / 186.4 MHz (88403cc) | 200.0 / 204.1 / 198.4 MHz (5a25bfe) |
+| Transmit side in its harness, 187 MHz | 143.7 / 138.4 / 144.2 MHz (a8f26c0) | 187.7 / 187.7 / 185.1 MHz |
 
 The figures are for seeds 1, 2 and 3. The axis unit went from 1,072 to 1,068
 LUT sites and from 760 to 803 flip-flops, and the receiver from 760 to 757
-LUT sites and from 407 to 411 flip-flops.
+LUT sites and from 407 to 411 flip-flops. The framer went from 374 to 396
+LUT sites and from 141 to 148 flip-flops. Seed 3 of the transmit harness
+misses 187 MHz by 0.35 ns, on the path from the read address through the
+output buffer RAM into the beat register. The harness has no route from the
+fabric to the pins, which on the board is the longest part of the path.
 
 ## 5 Seeds 2 and 3
 
