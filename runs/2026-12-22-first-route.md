@@ -76,6 +76,27 @@ router1 took 4,119 s. `make bitstream` refuses a seed that fails timing, so
 ecppack was run by hand on the configuration of seed 1 and packed it into a
 compressed bitstream of 1,595,644 bytes, which is not kept.
 
+The units of the routed netlist are set beside the requirements' estimates
+below. Sites count LUT4 plus two for each CCU2C and six for each DPR16X4, as
+in the specification's resource budget, from the synthesis of 88403cc.
+
+| Unit | Estimate | Sites | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| Region engines (6) | 33,000 | 43,986 | 24,132 | 60 | 96 |
+| Axis and correction (6) | 2,400 | 6,311 | 4,560 | 18 | 36 |
+| Stitcher | 4,000 | 670 | 287 | 0 | 0 |
+| Sorter and sums | 3,000 | 3,007 | 1,543 | 21 | 2 |
+| Receivers and elastic buffers (6) | 4,500 | 4,511 | 2,604 | 12 | 0 |
+| Output buffer, framer, frame timer, transmit lanes | 800 | 869 | 415 | 0 | 0 |
+| Ethernet register host | 2,500 | 1,092 | 884 | 3 | 0 |
+| Event timer, halo router, phase unit, clocking | none | 1,530 | 920 | 0 | 0 |
+| Spy and playback | 1,200 | not built | | | |
+| Sum of the cells | 51,400 | 61,976 | 35,345 | 114 | 134 |
+| Packed (TRELLIS_COMB) | | 64,719 of 83,640 | | of 208 | of 156 |
+
+The 2,743 packed sites above the sum are the carry cells that nextpnr adds at
+the ends of carry chains.
+
 The worst paths of the failing clocks and of the engine clock are these:
 
 | Clock | Path | Logic | Routing |
