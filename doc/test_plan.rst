@@ -42,6 +42,8 @@ Crossing check              clock crossings of the netlist   make check-crossing
 Planted faults              checks catch faults              make faults
 Slice fill                  placement at or below the slice  make pnr
                             limit before routing
+Floorplan regions           every region holds sites for     make pnr
+                            its cells before placement
 ==========================  ===============================  =================
 
 2 Tests Planned
