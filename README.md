@@ -41,9 +41,9 @@ finish on a placement of 96 %.
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on a clean clone of commit 24ba2ab with no HOME: 9 targets
-passed, 0 failed, in 17 minutes while two place-and-route runs went on
-beside it. Its pack reported 64,719 of 83,640 LUT sites.
+`make ci` passed on a clean clone of commit 6116b41 with no HOME: 9 targets
+passed, 0 failed, in 16 minutes. Its pack reported 64,732 of 83,640 LUT
+sites and 35,640 flip-flops.
 
 ## Status
 
@@ -83,8 +83,8 @@ here too.
    buffer and back, a receiver pushed away from its pins, and a side's reset.
    The RTL changes made since (one strobe per axis unit, the trainer's lane
    register, a local reset per receiver and the transmit beat register) were
-   timed out of context only, and the whole board has not been placed and
-   routed with them. A floorplan that held the transmit side and two
+   timed out of context only, and the whole board has not been routed with
+   them. Its placement at 6166865 estimates tx_sclk at 86.3 MHz. A floorplan that held the transmit side and two
    receivers in boxes beside their pins did not reach the router (the record
    gives both attempts), so the floorplan is back to the bands of the routed
    run.

@@ -183,3 +183,23 @@ slices. Their figures are below.
 
 On every seed tx_sclk misses by 3.5 to 4.1 ns, and the receive clocks pass or
 miss by less than 0.8 ns depending on where the receivers landed.
+
+## 6 Placement with the RTL changes
+
+Seed 1 was placed again at 6166865, which holds every RTL change of section 4
+and the floorplan of this record. The run was stopped in the router when the
+work was handed over, so only its placement figures exist. The strict
+legaliser left 637,738 of HPWL (625,831 at 88403cc) and the placement filled
+36,504 slices (87.3 %). Its estimates after placement are below, beside those
+of 88403cc. They are not timing results.
+
+| Clock | Target MHz | 88403cc | 6166865 |
+|---|---|---|---|
+| engine_clk | 80.00 | 72.03 | 71.72 |
+| rx_sclk[0] | 140.02 | 101.39 | 144.15 |
+| rx_sclk[1] | 140.02 | 102.33 | 128.78 |
+| tx_sclk | 140.02 | 70.96 | 86.30 |
+
+The receive estimates rose with the local resets and the trainer register,
+and the transmit estimate rose by 15 MHz, but it stays far below 140 MHz
+while the transmit side is placed across the die from its pins.
