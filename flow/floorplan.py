@@ -17,17 +17,19 @@ BANDS = ((1, 27), (28, 54), (55, 94))
 HALVES = ((1, 62), (63, 124))
 PLACE = {0: (0, 0), 1: (0, 1), 2: (0, 2), 3: (1, 2), 4: (1, 1), 5: (1, 0)}
 
-capacity = {}
+bounds = {}
 for region, (half, band) in PLACE.items():
-    x0, x1 = HALVES[half]
-    y0, y1 = BANDS[band]
+    bounds[region] = HALVES[half] + BANDS[band]
+    x0, x1, y0, y1 = bounds[region]
     ctx.createRectangularRegion("engine%d" % region, x0, y0, x1, y1)
-    sites = capacity[region] = {}
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
+
+capacity = {region: {} for region in PLACE}
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    for region, (x0, x1, y0, y1) in bounds.items():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             kind = str(ctx.getBelType(bel))
-            sites[kind] = sites.get(kind, 0) + 1
+            capacity[region][kind] = capacity[region].get(kind, 0) + 1
 
 UNIT = re.compile(r"^core\.(?:g_engine|back\.g_axis)\[(\d)\]\.")
 demand = {region: {} for region in PLACE}
