@@ -152,6 +152,9 @@ module output_framer
   logic        direct;
   logic [31:0] jet_crc, reserved_crc;
   logic [31:0] jet_crc_next, reserved_crc_next;
+  logic [15:0] reserved_header;
+
+  assign reserved_header = reversed({number, 6'd0, backup, 1'b1});
 
   // The chunk is zero in every other beat, so the word beat is simply
   // merged with the fixed beats. The select and the fixed beat are kept
@@ -167,7 +170,7 @@ module output_framer
                   | {16{crc_high}}    & reversed(jet_crc_next[31:16])
                   | {16{crc_low}}     & reversed(jet_crc[15:0]);
     reserved_next = {16{second_sync}} & SYNC_SECOND
-                  | {16{header}}      & reversed({number, 6'd0, backup, 1'b1})
+                  | {16{header}}      & reserved_header
                   | {16{crc_high}}    & reversed(reserved_crc_next[31:16])
                   | {16{crc_low}}     & reversed(reserved_crc[15:0]);
     if (frame_start) begin
@@ -205,7 +208,7 @@ module output_framer
 
   assign jet_crc_next      = crc_step(jet_crc, jet_sent);
   assign reserved_crc_next = crc_step(reserved_crc,
-                                      crc_first ? reversed({number, 6'd0, backup, 1'b1}) : '0);
+                                      crc_first ? reserved_header : '0);
 
   always_ff @(posedge clk) begin
     jet_sent         <= jet_beat;
