@@ -586,7 +586,8 @@ IP_ADDRESS    192.168.1.10       board IPv4 address
 The receive side runs at 1000 Mb/s only, one byte per rgmii_rx_clk cycle. It
 takes a frame after any number of preamble bytes and its SFD, and only when
 every condition below holds. Any other frame is dropped and leaves no trace.
-Bytes between the end of the IPv4 datagram and the FCS are padding and are
+A frame with a byte other than 0x55 ahead of its SFD, or with a receive error
+there, is dropped. Bytes between the end of the IPv4 datagram and the FCS are padding and are
 ignored.
 
 ===============  ==============================================================
@@ -626,7 +627,7 @@ An ARP request that passes the checks is answered with an ARP reply (operation
 2) that names the board's MAC and IPv4 address as sender. The reply goes to the
 Ethernet source address of the request, which also fills its target hardware
 address, and the sender protocol address of the request fills its target
-protocol address.
+protocol address. It is padded with zero bytes to the 60-byte minimum frame.
 
 4.2 Register map
 ----------------
@@ -896,8 +897,9 @@ cycle. Several targets are joined by ORing their four outputs, each target
 driving zeros outside its own accesses. The host zeroes the data word of a
 write and of any status other than OK.
 
-An eth_tx reset lowers bus_request in any cycle, so an access can end without
-completing, and a target then forgets it. A target whose registers are in
+An eth_tx reset lowers bus_request in any cycle, at the first eth_tx edge
+after the reset is asserted, so an access can end without completing, and a
+target then forgets it. A target whose registers are in
 another clock domain has a part in eth_tx that claims its addresses and
 forwards each access through a toggle handshake. That part also brings the
 reset of the other domain into eth_tx through two flip-flops, asserted
