@@ -792,14 +792,16 @@ trace, and the host recovers a lost one by repeating it.
 
 The transmitter sends one frame at a time. It counts as sending a response
 from the cycle after it is started until the cycle after the last byte of the
-FCS. An ARP request passes through the FIFO in order with the requests and is
-answered when the transmitter is free. A new request also waits while an ARP
-reply is sent, and a repeat of a done request then waits behind the reply
-instead of being dropped, because no response is being sent.
+FCS is on rgmii_tx_data. An ARP request passes through the FIFO in order with
+the requests, and its reply follows the response of any request ahead of it
+once the transmitter is free. A new request also waits while an ARP reply is
+sent, and a repeat of a done request then waits behind the reply instead of
+being dropped, because no response is being sent.
 
-The FIFO holds 512 entries of 64 bits. A request takes four header entries and
-one entry per access, and an ARP request two, so seven requests of 64 accesses
-fit. A frame whose entries do not all fit is dropped whole.
+The FIFO holds 512 entries of 64 bits in its RAM, and eth_tx holds up to two
+more that it has read. A request takes four header entries and one entry per
+access, and an ARP request two, so seven requests of 64 accesses fit. A frame
+whose entries do not all fit is dropped whole.
 
 The resets act on the host as below. A board reset asserts both.
 
@@ -810,9 +812,11 @@ eth_rx alone        the frame being received is lost, and the requests already
                     in the FIFO are kept
 eth_tx alone        the request being carried out and its access are given up,
                     the rest of its accesses are passed over and it gets no
-                    response, a frame being sent is cut short, the last
-                    identifier is cleared, and the requests waiting in the
-                    FIFO are kept and carried out after the reset
+                    response, a frame being sent is cut short and the next
+                    frame follows after a full inter-frame gap, the last
+                    identifier is cleared, and the requests and ARP requests
+                    waiting in the FIFO, including one whose header has been
+                    read, are kept and carried out after the reset
 both                the FIFO is emptied as well
 ==================  ============================================================
 

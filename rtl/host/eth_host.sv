@@ -111,6 +111,7 @@ module eth_host
   request_engine engine (
     .clk              (eth_tx_clk),
     .reset            (eth_tx_reset),
+    .fifo_clear       (read_clear),
     .head_valid       (head_valid),
     .head             (head),
     .pop              (pop),

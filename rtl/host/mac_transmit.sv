@@ -43,37 +43,45 @@ module mac_transmit
   // 13 and the first access word of a response at 64.
   typedef enum logic [1:0] {IDLE, PREAMBLE, BODY, FCS} state_t;
   state_t     state;
-  logic       pending, arp;
+  logic       pending, arp, busy, accept, draining;
   logic [9:0] position;
   logic [1:0] fcs_index;
   logic [3:0] gap;
   logic [6:0] words;
   logic       last_data, data_done, body_last, header, padded;
 
-  // Registered, so both stay set for one cycle after the last FCS byte
+  // A start is taken only while no frame is pending or under way, so the
+  // frame type never changes after it is taken
+  assign busy   = pending || state != IDLE;
+  assign accept = (start_response || start_arp) && !busy;
+
+  // Both cover the output pipeline as well and fall in the cycle after the
+  // last FCS byte is on tx_data. A request waiting at CHECK then cannot start
+  // before an eth_tx reset that cuts the last bytes of the frame.
   always_ff @(posedge clk)
     if (reset) begin
       frame_active    <= 1'b0;
       response_active <= 1'b0;
     end else begin
-      frame_active    <= start_response || start_arp || pending || state != IDLE;
-      response_active <= start_response || ((pending || state != IDLE) && !arp);
+      frame_active    <= accept || busy || draining;
+      response_active <= accept ? !start_arp : (busy || draining) && !arp;
     end
 
   assign last_data = !arp && !header && position[2:0] == 3'd7 && words == count;
   assign body_last = padded && (arp || data_done || last_data);
   assign header    = position[9:6] == '0;
 
+  // A reset starts a full gap, because it may have cut a frame on tx_data
   always_ff @(posedge clk)
     if (reset) begin
       state     <= IDLE;
       pending   <= 1'b0;
       arp       <= 1'b0;
-      gap       <= '0;
+      gap       <= 4'(GAP_CYCLES);
       position  <= '0;
       fcs_index <= '0;
     end else begin
-      if (start_response || start_arp) begin
+      if (accept) begin
         pending <= 1'b1;
         arp     <= start_arp;
       end
@@ -131,6 +139,17 @@ module mac_transmit
       words <= words + 1'b1;
 
   assign read_address = words[5:0];
+
+`ifndef SYNTHESIS
+  // Start checks
+  always_ff @(posedge clk)
+    if (!reset) begin
+      assert (!(start_response && start_arp))
+        else $error("mac_transmit: response and ARP reply started together");
+      assert (!(start_response || start_arp) || !busy)
+        else $error("mac_transmit: start while a frame is pending or under way");
+    end
+`endif
 
   // ==========================================================================
   // IPv4 header checksum
@@ -349,6 +368,8 @@ module mac_transmit
       endcase
       symbol <= chosen;
     end
+
+  assign draining = chosen != SYMBOL_IDLE || symbol != SYMBOL_IDLE;
 
   always_ff @(posedge clk) begin
     chosen_fcs  <= fcs_index;

@@ -6,6 +6,7 @@ module request_engine
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  fifo_clear,
 
   // Crossing FIFO head
   input  logic                  head_valid,
@@ -46,6 +47,10 @@ module request_engine
   // classified in CLASSIFY, and CHECK acts on it in the next cycle. An entry
   // that does not start a request is passed over at HEAD_MAC, which is how
   // the rest of a request cut short by a reset is thrown away.
+  //
+  // A reset returns only ACCESS to HEAD_MAC. The other steps hold, because a
+  // request or ARP request whose first entries are already popped must be
+  // taken up again after the reset. Only the FIFO clear restarts them.
   typedef enum logic [2:0] {HEAD_MAC, HEAD_IP, HEAD_PORT, CLASSIFY, CHECK, ACCESS, SKIP} step_t;
   typedef enum logic [1:0] {NONE, PENDING, DONE} progress_t;
 
@@ -59,12 +64,16 @@ module request_engine
   logic        arp;
   logic [6:0]  remaining, written;
   logic        store;
-  logic        is_new, carry_out, answer, hold;
+  logic        is_new, free, carry_out, answer, hold;
 
   assign identifier = last_identifier;
 
+  // A new request and an ARP request wait for free. Progress stays pending
+  // from CHECK to STORE, which starts the response a few cycles after the
+  // last access has left ACCESS, so frame_active alone is not enough.
+  assign free      = progress != PENDING && !frame_active;
   assign is_new    = progress == NONE || ahead;
-  assign carry_out = is_new && progress != PENDING && !frame_active;
+  assign carry_out = is_new && free;
   assign answer    = !is_new && same && progress == DONE && !frame_active;
 
   // A new request waits for the last one and for the transmitter. A repeat
@@ -84,7 +93,7 @@ module request_engine
       pop = 1'b0;
     else
       case (step)
-        HEAD_IP:  pop = head_valid && (!arp || !frame_active);
+        HEAD_IP:  pop = head_valid && (!arp || free);
         CLASSIFY: pop = 1'b0;
         CHECK:    pop = !hold;
         ACCESS:   pop = issue;
@@ -92,11 +101,9 @@ module request_engine
       endcase
 
   always_ff @(posedge clk)
-    if (reset) begin
-      step            <= HEAD_MAC;
-      progress        <= NONE;
-      last_identifier <= '0;
-    end else begin
+    if (fifo_clear || (reset && step == ACCESS))
+      step <= HEAD_MAC;
+    else if (!reset)
       case (step)
         HEAD_MAC:
           if (head_valid && head[ENTRY_FIRST])
@@ -111,13 +118,10 @@ module request_engine
           if (head_valid)
             step <= CHECK;
         CHECK:
-          if (carry_out) begin
-            last_identifier <= head[31:16];
-            progress        <= PENDING;
-            step            <= ACCESS;
-          end else if (!hold) begin
+          if (carry_out)
+            step <= ACCESS;
+          else if (!hold)
             step <= SKIP;
-          end
         ACCESS:
           if (issue && remaining == 7'd1)
             step <= HEAD_MAC;
@@ -125,6 +129,16 @@ module request_engine
           if (head_valid && remaining == 7'd1)
             step <= HEAD_MAC;
       endcase
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      progress        <= NONE;
+      last_identifier <= '0;
+    end else begin
+      if (step == CHECK && carry_out) begin
+        last_identifier <= head[31:16];
+        progress        <= PENDING;
+      end
 
       if (store)
         progress <= DONE;

@@ -2,6 +2,7 @@
 // host_tb.cpp : Ethernet register host testbench
 // ============================================================================
 #include "Veth_host.h"
+#include "Veth_host___024root.h"
 #include "verilated.h"
 #if VM_TRACE
 #include "verilated_vcd_c.h"
@@ -69,6 +70,7 @@ struct Symbol {
 
 struct Received {
     uint64_t   time = 0;
+    uint64_t   first_cycle = 0, last_cycle = 0;   // eth_tx cycles of the first and last byte
     BoardFrame frame;
 };
 
@@ -84,6 +86,8 @@ public:
     std::deque<Received> responses, replies;
     int      wait_min = 0, wait_max = 0; // target wait states per access
     int      cut_frames = 0;             // frames cut short by an eth_tx reset
+    int      overlapped_starts = 0;      // transmitter started while busy
+    uint64_t first_overlap_cycle = 0;
     uint64_t tx_cycle = 0, rx_cycle = 0;
     uint64_t now = 0;
 
@@ -141,6 +145,7 @@ public:
     void release_rx_reset() { rx_release_ = true; }
     void release_tx_reset() { tx_release_ = true; }
     bool rx_in_reset() const { return top_->eth_rx_reset; }
+    bool frame_active() const { return top_->rootp->eth_host__DOT__frame_active; }
     bool tx_in_reset() const { return top_->eth_tx_reset; }
 
     // Board reset: both domains, then the attached target and the bench state
@@ -194,6 +199,8 @@ public:
         uint64_t time = std::min(next_rx_, next_tx_);
         now = time;
         bool rx = next_rx_ == time, tx = next_tx_ == time;
+        if (tx)
+            check_transmit_start();
         if (rx)
             top_->eth_rx_clk = 1;
         if (tx)
@@ -250,11 +257,12 @@ private:
     int  rx_idle_run_ = 100;
     bool rx_release_ = false, tx_release_ = false, rx_hold_queue_ = false;
 
-    bool  tx_in_frame_ = false, tx_frame_cut_ = false;
-    Bytes tx_bytes_;
-    int   tx_idle_run_ = 100;
-    bool  tx_seen_frame_ = false;
-    bool  tx_reset_seen_edge_ = false;
+    bool     tx_in_frame_ = false, tx_frame_cut_ = false;
+    Bytes    tx_bytes_;
+    uint64_t tx_frame_first_cycle_ = 0;
+    int      tx_idle_run_ = 100;
+    bool     tx_seen_frame_ = false;
+    bool     tx_reset_seen_edge_ = false;
 
     bool     access_active_ = false, access_done_ = false;
     Access   access_;
@@ -330,6 +338,7 @@ private:
                 tx_in_frame_ = true;
                 tx_frame_cut_ = in_reset;
                 tx_bytes_.clear();
+                tx_frame_first_cycle_ = tx_cycle;
             }
             tx_bytes_.push_back(top_->rgmii_tx_data);
             tx_idle_run_ = 0;
@@ -347,12 +356,28 @@ private:
         }
         Received received;
         received.time = now;
+        received.first_cycle = tx_frame_first_cycle_;
+        received.last_cycle = tx_cycle - 1;
         std::string why;
         if (!parse_board_frame(tx_bytes_, received.frame, why)) {
             check(false, "transmitted frame: " + why);
             return;
         }
         (received.frame.arp ? replies : responses).push_back(received);
+    }
+
+    // Start of a frame in the eth_tx cycle that the coming edge ends. The
+    // transmitter holds one frame, so a start while frame_active is high or
+    // two starts at once would lose or retype a frame.
+    void check_transmit_start() {
+        if (top_->eth_tx_reset)
+            return;
+        const auto *root = top_->rootp;
+        bool response = root->eth_host__DOT__start_response, arp = root->eth_host__DOT__start_arp;
+        if ((response || arp) && (root->eth_host__DOT__frame_active || (response && arp))) {
+            if (overlapped_starts++ == 0)
+                first_overlap_cycle = tx_cycle;
+        }
     }
 
     // ------------------------------------------------------------------------
@@ -1205,6 +1230,212 @@ void test_tx_reset(Bench &bench) {
     bench.set_clocks(8000, 8000);
 }
 
+// ============================================================================
+// Sweeps
+// ============================================================================
+// Failed points of a sweep, as ranges of the swept value in each group. Every
+// failed point goes to the log, and the first few to the test's failures.
+struct SweepMisses {
+    int points = 0;
+    std::vector<std::string> misses;
+    std::map<std::string, std::vector<std::pair<int, int>>> ranges;
+
+    void add(bool good, const std::string &group, int value, const std::string &what) {
+        ++points;
+        if (good)
+            return;
+        misses.push_back(group + ", " + what);
+        printf("miss %s, %s\n", group.c_str(), what.c_str());
+        auto &list = ranges[group];
+        if (!list.empty() && list.back().second == value - 1)
+            list.back().second = value;
+        else
+            list.push_back({value, value});
+    }
+
+    void report(const char *name, const char *unit) {
+        printf("  %s: %zu of %d points fail\n", name, misses.size(), points);
+        check(misses.empty(), format("%s: %zu of %d points fail", name, misses.size(), points));
+        for (const auto &entry : ranges) {
+            std::string text;
+            for (const auto &range : entry.second)
+                text += range.first == range.second ? format(" %d", range.first)
+                                                    : format(" %d-%d", range.first, range.second);
+            check(false, format("%s, %s%s", entry.first.c_str(), unit, text.c_str()));
+        }
+        for (size_t i = 0; i < misses.size() && i < 8; ++i)
+            check(false, misses[i]);
+    }
+};
+
+// One response and one ARP reply per point, the reply after the response
+// of the request ahead of it in the FIFO
+void test_arp_behind_request(Bench &bench) {
+    const Endpoint asker{0x0A1B2C3D4E70ULL, 0xC0A80107U, 0};
+    ArpFrame arp;
+    arp.source_mac = arp.sender_mac = asker.mac;
+    arp.sender_ip = asker.ip;
+
+    SweepMisses sweep;
+    uint16_t identifier = 700;
+    for (int wait : {2, 3}) {
+        for (int gap = kMinGap; gap <= 90; ++gap, ++identifier) {
+            bench.board_reset();
+            bench.wait_min = bench.wait_max = wait;
+            int overlaps_before = bench.overlapped_starts;
+            Registers reference;
+            Request request{identifier, {}};
+            for (int j = 0; j < 45; ++j)
+                request.accesses.push_back(j % 3 ? read(0x1000 + 4 * uint32_t(j / 3))
+                                                 : write(0x1000 + 4 * uint32_t(j / 3), uint32_t(gap * 64 + j)));
+            std::vector<Result> expected = expected_results(reference, request.accesses);
+
+            bench.send(request_wire(request));
+            bench.send_gap(gap - kMinGap);
+            bench.send(on_wire(arp_body(arp)));
+            bench.run_until([&] { return bench.responses.size() + bench.replies.size() >= 2; }, 100 * kUs);
+            bench.run_for(20 * kUs);
+
+            size_t responses = bench.responses.size(), replies = bench.replies.size();
+            bool good = responses == 1 && replies == 1;
+            if (responses >= 1) {
+                const BoardFrame &frame = bench.responses.front().frame;
+                good = good && frame.identifier == identifier && frame.results == expected &&
+                       frame.destination.mac == kHost.mac && frame.destination.ip == kHost.ip &&
+                       frame.destination.port == kHost.port;
+            }
+            if (replies >= 1) {
+                const BoardFrame &frame = bench.replies.front().frame;
+                good = good && frame.destination.mac == asker.mac && frame.destination.ip == asker.ip;
+            }
+            if (good)
+                good = bench.replies.front().first_cycle > bench.responses.front().last_cycle;
+            bool once = bench.log.size() == request.accesses.size();
+            int overlaps = bench.overlapped_starts - overlaps_before;
+            sweep.add(good && once && overlaps == 0, format("target wait %d", wait), gap,
+                      format("gap %d: %zu responses, %zu ARP replies%s, %zu accesses, %d "
+                             "overlapped starts",
+                             gap, responses, replies,
+                             good ? "" : (responses == 1 && replies == 1 ? " (wrong content or order)" : ""),
+                             bench.log.size(), overlaps));
+            bench.responses.clear();
+            bench.replies.clear();
+        }
+    }
+    bench.wait_min = bench.wait_max = 0;
+    sweep.report("ARP request 12 to 90 byte times behind a request", "failing gaps");
+}
+
+// eth_tx reset of 1 to 5 cycles at every moment of a response, with the next
+// request close behind. With one wait state the next request reaches the
+// FIFO head during the response, and with six it is waiting at CHECK
+// before the response starts. It must be carried out after the reset.
+void test_tx_reset_during_response(Bench &bench) {
+    Request first{900, {}};
+    for (int j = 0; j < 20; ++j)
+        first.accesses.push_back(write(0x1000 + 4 * uint32_t(j), uint32_t(3000 + j)));
+    Request next{901, {read(0x1000 + 4 * 19), write(0x108, 77), read(0x108)}};
+    std::vector<Access> both = first.accesses;
+    both.insert(both.end(), next.accesses.begin(), next.accesses.end());
+    Registers reference;
+    std::vector<Result> first_results = expected_results(reference, first.accesses);
+    std::vector<Result> next_results = expected_results(reference, next.accesses);
+
+    // Both requests back to back, up to the eth_tx cycle in which the last
+    // access of the first completes
+    auto start = [&](int wait) -> int64_t {
+        bench.board_reset();
+        bench.wait_min = bench.wait_max = wait;
+        bench.send(request_wire(first));
+        bench.send(request_wire(next));
+        if (!bench.run_until([&] { return bench.log.size() >= first.accesses.size(); }, 100 * kUs))
+            return -1;
+        return int64_t(bench.log[first.accesses.size() - 1].cycle);
+    };
+
+    SweepMisses sweep;
+    for (int wait : {1, 6}) {
+        // Span of the response without a reset. The transmitter counts as
+        // sending while frame_active is high, and the next request may leave
+        // CHECK only after that, so a reset in the span must keep it.
+        int64_t done = start(wait);
+        bool sent = done >= 0 && bench.run_until([&] { return bench.frame_active(); }, 10 * kUs);
+        int64_t active_first = int64_t(bench.tx_cycle) - done;
+        sent = sent && bench.run_until([&] { return !bench.frame_active(); }, 10 * kUs);
+        int64_t active_last = int64_t(bench.tx_cycle) - 1 - done;
+        bench.run_until([&] { return bench.responses.size() >= 2; }, 100 * kUs);
+        bench.run_for(20 * kUs);
+        check(sent && bench.responses.size() == 2,
+              format("target wait %d without a reset: %zu responses, expected 2", wait, bench.responses.size()));
+        if (!sent || bench.responses.size() != 2) {
+            bench.responses.clear();
+            continue;
+        }
+        check_response(bench.responses[0], first.identifier, first_results);
+        check_response(bench.responses[1], next.identifier, next_results);
+        check_log(bench, both, "without a reset");
+        printf("  target wait %d: response sent %" PRId64 " to %" PRId64 " cycles after the last access, on the "
+               "pins %" PRId64 " to %" PRId64 "\n",
+               wait, active_first, active_last, int64_t(bench.responses[0].first_cycle) - done,
+               int64_t(bench.responses[0].last_cycle) - done);
+        bench.responses.clear();
+
+        for (int length = 1; length <= 5; ++length) {
+            std::string group = format("target wait %d, reset of %d cycles", wait, length);
+            for (int64_t offset = active_first; offset <= active_last; ++offset) {
+                done = start(wait);
+                if (done < 0) {
+                    sweep.add(false, group, int(offset), format("at +%" PRId64 ": first request not carried out",
+                                                                offset));
+                    continue;
+                }
+                bench.run_until([&] { return int64_t(bench.tx_cycle) >= done + offset; }, 10 * kUs);
+                int cut_before = bench.cut_frames;
+                bool during = bench.frame_active();
+                bench.assert_tx_reset();
+                uint64_t release = bench.tx_cycle + uint64_t(length) - 1;
+                bench.run_until([&] { return bench.tx_cycle >= release; }, kUs);
+                bench.release_tx_reset();
+                bench.run_until([&] { return !bench.tx_in_reset(); }, kUs);
+                bench.run_for(40 * kUs);
+
+                // The first response is sent whole, cut or not at all, and never twice
+                int first_count = 0, next_count = 0;
+                bool content = true;
+                for (const Received &received : bench.responses) {
+                    const BoardFrame &frame = received.frame;
+                    if (frame.identifier == first.identifier) {
+                        ++first_count;
+                        content = content && frame.results == first_results;
+                    } else if (frame.identifier == next.identifier) {
+                        ++next_count;
+                        content = content && frame.results == next_results;
+                    } else {
+                        content = false;
+                    }
+                }
+                int cut = bench.cut_frames - cut_before;
+                bool same_log = bench.log.size() == both.size();
+                for (size_t i = 0; same_log && i < both.size(); ++i)
+                    same_log = bench.log[i].access.address == both[i].address &&
+                               bench.log[i].access.write == both[i].write &&
+                               (!both[i].write || bench.log[i].access.data == both[i].data);
+                bool good = during && next_count == 1 && first_count + cut <= 1 && content && same_log &&
+                            bench.replies.empty();
+                sweep.add(good, group, int(offset),
+                          format("at +%" PRId64 "%s: response %u %d times, %d cut, response %u %d times, %zu "
+                                 "accesses",
+                                 offset, during ? "" : " (transmitter idle)", first.identifier, first_count, cut,
+                                 next.identifier, next_count, bench.log.size()));
+                bench.responses.clear();
+                bench.replies.clear();
+            }
+        }
+    }
+    bench.wait_min = bench.wait_max = 0;
+    sweep.report("eth_tx reset during a response, next request behind it", "failing cycles after the last access");
+}
+
 // A board reset in mid-traffic clears everything, including the last identifier
 void test_board_reset(Bench &bench) {
     bench.board_reset();
@@ -1270,7 +1501,11 @@ int main(int argc, char **argv) {
             return;
         Failures failures;
         current = &failures;
+        bench.overlapped_starts = 0;
         body();
+        check(bench.overlapped_starts == 0,
+              format("transmitter started %d times while a frame was pending or being sent, first in eth_tx "
+                     "cycle %" PRIu64, bench.overlapped_starts, bench.first_overlap_cycle));
         current = nullptr;
         if (failures.messages.empty()) {
             ++passed;
@@ -1313,6 +1548,8 @@ int main(int argc, char **argv) {
     run("random_protocol_tx_slower", [&] { test_random_protocol(bench, options.random_requests, false); });
     run("rx_reset", [&] { test_rx_reset(bench); });
     run("tx_reset", [&] { test_tx_reset(bench); });
+    run("arp_behind_request", [&] { test_arp_behind_request(bench); });
+    run("tx_reset_during_response", [&] { test_tx_reset_during_response(bench); });
     run("board_reset", [&] { test_board_reset(bench); });
 
 #if VM_COVERAGE

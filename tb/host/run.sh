@@ -43,7 +43,8 @@ sources=(
   "$root/rtl/host/response_buffer.sv"
   "$root/rtl/host/eth_host.sv"
 )
-bench=("$root/tb/host/host_tb.cpp" "$root/tb/host/ethernet.hpp" "$root/tb/host/bus_target.hpp")
+bench=("$root/tb/host/host_tb.cpp" "$root/tb/host/ethernet.hpp" "$root/tb/host/bus_target.hpp"
+  "$root/tb/host/host_tb.vlt")
 for file in "${sources[@]}" "${bench[@]}"; do
   [[ -f $file ]] || stop "missing $file"
 done
@@ -71,7 +72,7 @@ verilator --cc --exe --build -j 2 -Wno-fatal \
   --top-module eth_host -Mdir "$obj" -o host_tb \
   "${verilator_args[@]}" \
   -CFLAGS "-O2 -std=c++17 -I$root/tb/host" \
-  "${sources[@]}" "$root/tb/host/host_tb.cpp" \
+  "$root/tb/host/host_tb.vlt" "${sources[@]}" "$root/tb/host/host_tb.cpp" \
   >"$build/verilator.log" 2>&1 ||
   { tail -30 "$build/verilator.log" >&2; stop "verilator build failed"; }
 
