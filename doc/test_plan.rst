@@ -29,9 +29,9 @@ Engine testbench            region_engine against the model  tb/engine/run.sh
 Receive testbench           lanes, receivers, router         tb/rx/run.sh
 Back-end testbench          axis, stitcher, sorter, framer   tb/back/run.sh
 Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
-                            drop rules, resets of each side,
-                            an ARP request behind a request,
-                            an eth_tx reset during a response
+                            drop rules, resets of each side
+                            (eth_tx during a response), ARP
+                            behind a request
 Board testbench             orangery_top from pins to pins   tb/top/run.sh
 Board testbench, long runs  divider start edges, engine      tb/top/run.sh long
                             clock phase, phase region, a
