@@ -194,15 +194,13 @@ $(SYNTH_JSON): $(RTL_SOURCES) flow/synth.tcl flow/files.py flow/unit_utilization
 PACK_TIMEOUT := 1800
 
 pack: $(SYNTH_JSON)
-	@$(call need,nextpnr-ecp5); $(call input,$(LPF))
+	@$(call need,nextpnr-ecp5); $(call need,python3); $(call input,$(LPF))
 	mkdir -p $(BUILD)/pack
 	$(RUN) -t $(PACK_TIMEOUT) -e 'Device utilisation' -e 'Program finished normally' $(BUILD)/pack/log -- \
 	    nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --report $(BUILD)/pack/report.json
-	# Pack succeeds above 100 %, so the use of each resource is printed and
-	# a full one is named. Fitting the device is a target kept in the README.
-	grep -E 'TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D' $(BUILD)/pack/log
-	awk '$$1 == "Info:" && $$3 ~ /^[0-9]+\/$$/ && $$3 + 0 > $$4 + 0 \
-	    { print "over capacity: " $$2 " " $$3 " " $$4 " " $$5 }' $(BUILD)/pack/log
+	# nextpnr packs above 100 % and exits 0, so the table is checked here. A
+	# resource over capacity or a table that cannot be read fails the target.
+	python3 flow/pack_fit.py $(BUILD)/pack/log | tee $(BUILD)/pack/fit.txt
 
 check-constraints:
 	@$(call need,python3); $(call input,tools/check_constraints.py); $(call input,$(LPF))
@@ -234,11 +232,15 @@ SLICE_LIMIT := 90
 pnr: $(SYNTH_JSON)
 	@$(call need,nextpnr-ecp5); $(call input,$(LPF))
 	mkdir -p $(PNR_DIR)
-	rm -f $(PNR_DIR)/result
+	rm -f $(PNR_DIR)/result $(PNR_DIR)/route_delays.txt
 	status=0
-	PLACEMENT_DUMP=$(PNR_DIR)/placed.json SLICE_LIMIT=$(SLICE_LIMIT) $(RUN) -t $(PNR_TIMEOUT) -e 'Device utilisation' $(PNR_DIR)/log -- \
+	# route_delays.py stops nextpnr before it writes its outputs when a pin of
+	# the interface budgets is missing. flow-test runs it on the I/O ring of
+	# the same top, so a renamed pin fails there first.
+	PLACEMENT_DUMP=$(PNR_DIR)/placed.json SLICE_LIMIT=$(SLICE_LIMIT) ROUTE_DELAYS=$(PNR_DIR)/route_delays.txt \
+	$(RUN) -t $(PNR_TIMEOUT) -e 'Device utilisation' $(PNR_DIR)/log -- \
 	    nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --threads 1 --seed $(SEED) \
-	    --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+	    --pre-place flow/floorplan.py --pre-route flow/dump_placement.py --post-route flow/route_delays.py \
 	    --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/orangery.config \
 	    || status=$$?
 	python3 tools/slice_fill.py --limit $(SLICE_LIMIT) $(PNR_DIR)/placed.json | tee $(PNR_DIR)/slices.txt || status=1

@@ -187,7 +187,9 @@ specification and the test is planned.
        were rebuilt (7.4, 7.5), the engine falls from 12,121 to 8,472 LUT
        sites out of context and the board packs at 81 %. The placement still
        fills 96 % of the slices and does not route (16).
-     - Pack in CI (runs/2026-12-21-area-fit.md, met at pack); first placement
+     - Pack in CI, which fails when any resource is over capacity, and a flow
+       test that packs 160 MULT18X18D and expects that failure (passing);
+       runs/2026-12-21-area-fit.md (met at pack); first placement
        (runs/2026-12-21-full-pnr.md, open).
    * - DR21
      - The engine's event start fell 4 engine cycles after the event phase,

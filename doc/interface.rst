@@ -165,8 +165,8 @@ against that database.
 * A pin row that carries an output pair carries no input pair, so no I/O tile
   mixes the receive and transmit clocks.
 
-Four pins have a clock role. ref_clk is on PCLKT2_1 (K23), which feeds the
-upper-right PLL directly and also enters the primary clock network. osc_clk
+Four pins have a clock role. ref_clk is on PCLKT2_1 (K23), which enters the
+primary clock network and through it reaches both reference PLLs. osc_clk
 is on LRC_GPLL0T_IN (W25), the dedicated input of the lower-right PLL. It is
 not a primary clock pin, so its path to the primary network runs through
 general routing. rgmii_rx_clk is on PCLKT1_1 (E13).
@@ -202,8 +202,8 @@ given in the LPF column.
 =======================  ====  ===  ==========================================
 Net                      LPF   MHz  Role
 =======================  ====  ===  ==========================================
-ref_clk                  PORT  40   reference pin, input of the right reference PLL
-clocks.reference_global  NET   40   reference on the primary network, input of the left reference PLL
+ref_clk                  PORT  40   reference pin, input of clocks.reference_buffer (DCCA)
+clocks.reference_global  NET   40   reference on the primary network, input of both reference PLLs
 osc_clk                  PORT  25   oscillator pin, input of the link PLL
 clocks.left_edge         NET   280  CLKOP of the left reference PLL
 clocks.right_edge        NET   280  CLKOP of the right reference PLL
@@ -227,7 +227,7 @@ detector rate times CLKFB_DIV times the CLKOP divider.
 PLL              Site       Input                        CLKI_DIV  CLKFB_DIV  PFD  VCO  Outputs (divider, MHz)
 ===============  =========  ===========================  ========  =========  ===  ===  =============================================
 left reference   EHXPLL_UL  clocks.reference_global, 40  1         7          40   560  CLKOP 2, 280 and CLKOS2 14, 40
-right reference  EHXPLL_UR  ref_clk pin, 40              1         7          40   560  CLKOP 2, 280, CLKOS 7, 80 and CLKOS2 14, 40
+right reference  EHXPLL_UR  clocks.reference_global, 40  1         7          40   560  CLKOP 2, 280, CLKOS 7, 80 and CLKOS2 14, 40
 link             EHXPLL_LR  osc_clk pin, 25              5         56         5    560  CLKOP 2, 280
 Ethernet         EHXPLL_LL  osc_global, 25               1         5          25   625  CLKOP 5, 125 and CLKOS 5, 125 at 90 degrees
 ===============  =========  ===========================  ========  =========  ===  ===  =============================================
@@ -250,11 +250,11 @@ section 3.1. Its edges lie 1 UI from every link-cycle edge of its own PLL and
 3 UI from every engine edge, and the routed delay of each sample path less
 the insertion delay of the sampling clock must stay within 1 UI.
 
-The reference reaches the two reference PLLs by different paths. The pin
-feeds the upper-right PLL through its dedicated input, and a DCCA carries the
-same pin onto the primary clock network, which feeds the upper-left PLL. The
-oscillator pin likewise feeds the link PLL directly and the Ethernet PLL over
-the primary network.
+The reference reaches the two reference PLLs by the same path. A DCCA
+carries the pin onto the primary clock network, and the network feeds the
+upper-left and upper-right PLLs, so their inputs lie equally far from the pin
+(section 5.1). The oscillator pin feeds the link PLL through its dedicated
+input and the Ethernet PLL over the primary network.
 
 3.3 Edge clocks and dividers
 ----------------------------
@@ -326,8 +326,8 @@ eth_rx_reset  rgmii_rx_clk  osc_reset is asserted
 
 The start-up sequences are themselves reset by osc_reset, so a board reset
 restarts every edge clock. The PLLs are never reset. The receive registers of
-the RGMII port sample directly on rgmii_rx_clk, so the PHY must delay its
-receive clock by about 2 ns (RGMII-ID).
+the RGMII port sample on rgmii_rx_clk, so the PHY must delay its receive clock
+by about 2 ns (RGMII-ID, section 5.3).
 
 3.6 Clock crossings
 -------------------
@@ -470,8 +470,8 @@ every path through the logic from a register of one domain to a register of
 another. It fails on a crossing that no row lists, a row that matches nothing,
 logic ahead of a synchronizer and a clock net that section 3.1 does not name.
 Input pins taken by the I/O registers of their own interface (the DELAYF and
-IDDRX2F of a lane, the RGMII IDDRX1F) are timed by the interface budgets and
-are not crossings. The host settings are constants while the host is not
+IDDRX2F of a lane, the DELAYG and IDDRX1F of RGMII) are timed by the
+interface budgets of section 5 and are not crossings. The host settings are constants while the host is not
 built, so their crossings are not listed yet.
 
 The reference markers (section 3.2) are PLL outputs sampled as data, so the
@@ -913,3 +913,163 @@ access already forwarded completes with RESET in the cycle the reset is
 seen, so the host never waits on a domain in reset. The answer to such an
 access, if it comes, is thrown away. The other domain takes a forwarded
 access in its first cycle after its reset ends (section 4.5).
+
+5 External Interface Timing
+===========================
+
+Each external interface is budgeted at the pins of the device. Figures marked
+A are assumed. They come from the PHY, the backplane or the device data sheet
+and have not been measured on this design. Figures marked R are routed net
+delays, which flow/route_delays.py writes after routing (route_delays.txt in
+the pnr folder of make pnr). The R figures below come from the I/O ring of
+tests/io_ring (orangery_top with its stand-in core, seed 1), which has the
+pins, I/O cells and clock plan of the board. The whole board has not yet been
+routed with the script, so its route_delays.txt is still to be compared.
+
+nextpnr times every dedicated I/O and clock pip at a fixed 50 ps, gives a net
+driven by a DCCA no delay and gives the DCCA, ECLKSYNCB, edge clock buffers
+and delay lines no cell delay. Its figures therefore show which path was
+taken and how far pins differ, but not the insertion delay of the primary
+clock network, which is an A figure wherever it counts.
+
+5.1 Reference
+-------------
+
+The reference enters on PCLKT2_1 and passes through clocks.reference_buffer
+(DCCA) onto the primary network, which feeds both reference PLLs. The paths
+are listed below.
+
+=====================================================  ==============  ======
+Path                                                   Delay (ns)      Source
+=====================================================  ==============  ======
+ref_clk pad to clocks.reference_buffer CLKI            0.250           R
+clocks.reference_buffer to clocks.left_pll CLKI        not modelled    R
+clocks.reference_buffer to clocks.right_pll CLKI       not modelled    R
+left less right, pad to CLKI                           0.000           R
+difference of the two network branches                 below 0.1       A
+=====================================================  ==============  ======
+
+The two branches run from the centre of the die to the upper-left and
+upper-right corners, so their difference is assumed to lie far below the
+1 UI (1.79 ns) to which board time is rounded (specification section 4.3).
+
+5.2 LVDS inputs
+---------------
+
+The 30 input pairs run at 560 Mb/s (UI 1.786 ns) and are mesochronous with the
+reference. Each lane sets its DELAYF to the centre of its own eye (specification
+section 5.1), so a fixed skew between a lane and its edge clock, between
+lanes, or in the unmodelled clock network is removed, provided the delay line
+covers 1 UI. Its 127 taps of 25 ps (A) give 3.2 ns. The budget of the eye is
+given below.
+
+=====================================================  ==========  ======
+Item                                                   ns          Source
+=====================================================  ==========  ======
+unit interval                                          1.786
+source jitter and duty-cycle distortion, 0.30 UI       0.536       A
+backplane interference and crosstalk, 0.10 UI          0.179       A
+board PLL jitter at the sampling edge                  0.125       A
+IDDRX2F setup plus hold, data centred on ECLK          0.642       A
+centring error of the eye search, one tap              0.025       A
+margin                                                 0.279
+=====================================================  ==========  ======
+
+The routed figures of the lanes are given below.
+
+=====================================================  ==============  ======
+Path                                                   Delay (ns)      Source
+=====================================================  ==============  ======
+pad to IOLOGIC PADDI, all 30 lanes                     0.050           R
+reference PLL CLKOP to IOLOGIC ECLK, all 30 lanes      0.250           R
+spread between lanes, pad to PADDI less ECLK           0.000           R
+=====================================================  ==============  ======
+
+5.3 RGMII receive
+-----------------
+
+The PHY sends rgmii_rx_clk with its edges in the middle of the data eye
+(RGMII-ID). The clock enters on PCLKT1_1 and reaches the IDDRX1F through a
+DCCA and the primary network, while each data pin reaches its IDDRX1F
+directly. The clock path is the longer, so the sampling edge falls after the
+clock edge at the pins. Its place is derived below.
+
+=====================================================  ==============  ======
+Item                                                   ns              Source
+=====================================================  ==============  ======
+rgmii_rx_clk pad to DCCA CLKI                          0.779           R
+DCCA and primary network to IDDRX1F CLK                not modelled    R
+data pad to IOLOGIC PADDI, all five inputs             0.050           R
+clock path less data path, SCLK_ZEROHOLD, 59 taps      1.48            A
+data delay of the DELAYG, 39 taps                      0.98            A
+sampling edge after the pin clock edge, no DELAYG      1.48
+sampling edge after the pin clock edge, with DELAYG    0.50
+=====================================================  ==============  ======
+
+The clock path less the data path is taken as the delay that the device adds
+for DEL_MODE SCLK_ZEROHOLD, which is meant to cancel exactly that difference.
+The data at the pins are valid for 1.0 ns on each side of the clock edge
+(below). Without a data delay the sampling edge would fall 0.48 ns after the
+end of that window, and the IDDRX1F could take data that are changing. The
+DELAYG of each data input therefore adds the 39 taps that nextpnr packs for
+DEL_MODE SCLK_CENTERED, the Lattice setting for a clock centred at the pins
+on the primary network. The budget in that mode is given below.
+
+=====================================================  =====  =====  ======
+Item                                                   Setup  Hold   Source
+=====================================================  =====  =====  ======
+data valid around the clock edge at the PHY            1.2    1.2    A
+board skew between clock and data                      0.2    0.2    A
+window at the device pins                              1.0    1.0
+IDDRX1F requirement at the pins, SCLK centred mode     0.52   0.52   A
+margin                                                 0.48   0.48
+=====================================================  =====  =====  ======
+
+The tap value is written as DEL_VALUE 39 with DEL_MODE USER_DEFINED, because
+nextpnr lets the DEL_VALUE of 0 that Yosys writes for every DELAYG override
+the taps of a named mode. The post-route table prints the taps of each input.
+
+5.4 RGMII transmit
+------------------
+
+Data and control leave from ODDRX1F registers on eth_tx_clk, and
+rgmii_tx_clk leaves from an ODDRX1F on eth_tx_clk90, 2.0 ns (90 degrees)
+later. The PHY must therefore add no transmit clock delay of its own (a PHY
+in RGMII-RXID mode). The budget at the PHY pins is given below.
+
+=====================================================  =====  =====  ======
+Item                                                   Setup  Hold   Source
+=====================================================  =====  =====  ======
+clock edge after the data change, PLL phase            2.0    2.0
+CLKOS phase error against CLKOP                        0.1    0.1    A
+output skew of the two clock nets and ODDRX1F          0.2    0.2    A
+board skew between clock and data                      0.2    0.2    A
+window at the PHY pins                                 1.5    1.5
+PHY requirement, no internal delay                     1.0    1.0    A
+margin                                                 0.5    0.5
+=====================================================  =====  =====  ======
+
+The routed figures are 0.100 ns from each ODDRX1F to its pad and 0.150 ns
+from the Ethernet PLL to each of the two DCCAs, the same for all six outputs
+(R). The primary network after the DCCAs is not modelled.
+
+5.5 LVDS outputs
+----------------
+
+The 8 output pairs leave from ODDRX2F registers on tx_eclk at 560 Mb/s. The
+far end trains on the output frames in the way of section 5.2, so the output
+must meet the source figure assumed there, and lane skew must stay inside the
+far end's delay range. The budget is given below.
+
+=====================================================  ==========  ======
+Item                                                   ns          Source
+=====================================================  ==========  ======
+unit interval                                          1.786
+ODDRX2F jitter and duty-cycle distortion               0.30        A
+PLL jitter at the output                               0.20        A
+total, against 0.536 (0.30 UI) assumed in 5.2          0.50
+margin against the source figure of 5.2                0.036
+ODDRX2F to pad, all 8 lanes                            0.100       R
+ECLKBRIDGECS to IOLOGIC ECLK, all 8 lanes              0.250       R
+lane skew at the pins, banks 2 and 3                   0.1         A
+=====================================================  ==========  ======

@@ -291,11 +291,13 @@ later modulo 18.
 Board time depends on the marker phase and on the fixed delays of the sample
 paths, not on which edges the clocks started on. The marker must reach every
 sampling flip-flop within 1 UI of its nominal place against that clock's
-edges. The left reference PLL takes the reference through the primary clock
-network, so its marker and its edges lie later than the right PLL's by that
-network's delay. A phase region on the left side then gives an output that
-leaves earlier by that delay, rounded to the UI. It has not been measured,
-because the whole board has not been placed and routed.
+edges. Both reference PLLs take the reference through the same DCCA and the
+primary clock network, so a phase region on either side gives the same output
+time. The routed delay from the pin to the DCCA is 0.250 ns for both in the
+I/O ring run of interface section 5.1, and make pnr writes the board's own
+figure to route_delays.txt. nextpnr gives the network itself no
+delay, so the difference between its branches to the two PLLs is assumed, not
+measured, and must stay well below 1 UI.
 
 5 Receive Lanes and Region Receiver
 ===================================

@@ -493,6 +493,8 @@ class Design:
             elif kind == "DELAYF":
                 self.arcs.append((nets(cell, ("LOADN", "MOVE", "DIRECTION")), nets(cell, ("CFLAG",))))
                 self.arcs.append((nets(cell, ("A",)), nets(cell, ("Z",))))
+            elif kind == "DELAYG":
+                self.arcs.append((nets(cell, ("A",)), nets(cell, ("Z",))))
             elif kind in COMBINATIONAL:
                 if kind == "MULT18X18D":
                     registered = [name for name in MULTIPLIER_REGISTERS

@@ -35,8 +35,9 @@ module clock_plan (
   // ---------------------------------------------------------------------------
   // Primary clock entries
   // ---------------------------------------------------------------------------
-  // The pins also feed the upper-right and lower-right PLLs directly. These
-  // buffers carry the same clocks to the left-side PLLs and the fabric.
+  // Both reference PLLs take the reference from the primary network, so that
+  // their inputs lie the same insertion delay behind the pin. The oscillator
+  // pin feeds the lower-right PLL directly.
   DCCA reference_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(reference_global));
   DCCA osc_buffer       (.CLKI(osc_clk), .CE(1'b1), .CLKO(osc_global));
 
@@ -110,7 +111,7 @@ module clock_plan (
     .CLKOS2_CPHASE (MARKER_CPHASE),
     .CLKOS2_FPHASE (0)
   ) right_pll (
-    .CLKI         (ref_clk),
+    .CLKI         (reference_global),
     .CLKFB        (right_feedback),
     .CLKINTFB     (right_feedback),
     .CLKOP        (right_edge),

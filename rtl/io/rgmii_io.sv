@@ -27,10 +27,29 @@ module rgmii_io (
   // ---------------------------------------------------------------------------
   // Receive
   // ---------------------------------------------------------------------------
-  // Q0 is taken on the rising edge and Q1 on the following falling edge
+  // The PHY centres its clock in the data eye (RGMII-ID), but the clock
+  // reaches the IDDRX1F through the primary network. The data are delayed by
+  // the 39 taps that nextpnr packs for DEL_MODE SCLK_CENTERED, to bring the
+  // sampling edge back towards the middle of the eye. The mode itself is not
+  // named, because nextpnr lets the DEL_VALUE of 0 that Yosys writes for it
+  // override the mode's taps.
+  localparam int RX_DELAY_TAPS = 39;
+
+  logic [3:0] rxd_delayed;
+  logic       rx_ctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : g_rxd
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (RX_DELAY_TAPS)
+    ) rxd_delay (
+      .A (rgmii_rxd[i]),
+      .Z (rxd_delayed[i])
+    );
+
+    // Q0 is taken on the rising edge and Q1 on the following falling edge
     IDDRX1F rxd_ddr (
-      .D    (rgmii_rxd[i]),
+      .D    (rxd_delayed[i]),
       .SCLK (eth_rx_clk),
       .RST  (eth_rx_reset),
       .Q0   (rx_data[i]),
@@ -38,8 +57,16 @@ module rgmii_io (
     );
   end
 
+  DELAYG #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (RX_DELAY_TAPS)
+  ) rx_ctl_delay (
+    .A (rgmii_rx_ctl),
+    .Z (rx_ctl_delayed)
+  );
+
   IDDRX1F rx_ctl_ddr_reg (
-    .D    (rgmii_rx_ctl),
+    .D    (rx_ctl_delayed),
     .SCLK (eth_rx_clk),
     .RST  (eth_rx_reset),
     .Q0   (rx_ctl_ddr[0]),

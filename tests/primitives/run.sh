@@ -70,6 +70,7 @@ benches=(
     "tb_eclksyncb|ECLKSYNCB|"
     "tb_eclkbridgecs|ECLKBRIDGECS|"
     "tb_delayf|DELAYF|"
+    "tb_delayg|DELAYG|"
     "tb_iddrx2f|IDDRX2F|"
     "tb_oddrx2f|ODDRX2F|"
     "tb_iddrx1f|IDDRX1F|"
