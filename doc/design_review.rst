@@ -269,3 +269,18 @@ specification and the test is planned.
        region holds sites for its cells.
      - Full-board place and route, seed 1 routed in 4,119 s at ddcda72
        (runs/2026-12-22-first-route.md).
+   * - DR29
+     - The board testbench showed the event phase measured on one region's
+       sync match and labelled with another, regions up to 5.25 link cycles
+       apart counted in one group, an arrival window of 3 link cycles, a
+       receive-side reset taken as a frame-start capture, the first events
+       on a new phase flagged bad, and stale status entries shown aligned.
+     - high
+     - Every region measures its own frame start in board time. The
+       majority, the phase time and the window of each event use these
+       values to the UI, a capture cleared by a reset carries a clear valid
+       bit, and aligned is the receiver's level held through two board
+       periods (4.1, 4.2, 5.2).
+     - Board testbench, short run and the eight long runs including
+       mistimed_first (passing). Receive testbench with late frame starts,
+       dropped alignment and cleared captures (passing).

@@ -385,15 +385,18 @@ C15  osc         tx_sclk       select (eclk_start) into      clock         none 
                                                                                                                               reset until step RELEASE.
 C16  engine      rx_sclk[s]    event_tag (event_timer) into  Gray pointer  none         core.g_region[*].receiver.tag_meta*   Two-bit Gray count of the events, one bit   not yet routed
                                tag_meta (region_receiver)                                                                     changing every 36 engine cycles (450 ns).
-                                                                                                                              Two stages. The link cycle of phase
-                                                                                                                              uncertainty lies inside ARRIVAL_WINDOW.
+                                                                                                                              Two stages. Each frame takes it at its
+                                                                                                                              start, 28 link cycles after a change, so a
+                                                                                                                              link cycle of phase uncertainty never
+                                                                                                                              changes the tag taken.
 C17  engine      rx_sclk[s]    retrain (event_timer) into    two-flop      none         core.g_region[*].receiver.retrain*    Held for 4 engine cycles (50 ns, 7 link     not yet routed
                                retrain_sync                  synchronizer                                                     cycles). The request is the rising edge
                                (region_receiver)                                                                              between the second and third stages.
-C18  rx_sclk[s]  engine        marker (region_receiver)      two-flop      none         core.phase.marker_meta*               Held for 3 link cycles (21.4 ns), so at     not yet routed
-                               into marker_meta              synchronizer                                                     least one engine edge lands 4.4 ns or more
-                               (event_timer)                                                                                  inside it. The marker is the rising edge
-                                                                                                                              between the second and third stages.
+C18  rx_sclk[s]  engine        aligned_last (l1t_core) into  two-flop      none         core.router.aligned_meta*             Level that changes only when the region     not yet routed
+                               aligned_meta (halo_router)    synchronizer                                                     aligns or drops out. Two stages. The
+                                                                                                                              router counts a region aligned only after
+                                                                                                                              it held through two whole board periods
+                                                                                                                              (specification 5.2).
 C19  rx_sclk[s]  engine        memory (elastic_buffer,       elastic       allowed      core.g_region[*].buffer.memory*       Word i is read at engine cycle L(i) - 2 of  not yet routed
                                DP16KD) read by halo_router   buffer                                                           its event, and the event parity is part of
                                                                                                                               the address. Margins below.
@@ -432,34 +435,30 @@ C27  engine      tx_sclk       phase_time (event_timer)      quasi-static  allow
 C28  engine      rx_sclk[s]    board_toggle (event_timer)    toggle        none         core.g_side[*].board.toggle_sample*   As C21.                                     not yet routed
                                into toggle_sample            handshake
                                (board_time)
-C29  engine      rx_sclk[s]    phase_region (event_timer)    quasi-static  none         core.g_side[*].select_meta*           Changes only when the phase region          not yet routed
-                               into select_meta (l1t_core)                                                                    changes. Two stages. A frame start
-                                                                                                                              measured while it settles carries the
-                                                                                                                              region it was measured for, and the engine
-                                                                                                                              uses only its own region (C31).
-C30  rx_sclk[s]  engine        capture toggle (l1t_core)     toggle        none         core.phase.capture_sample*            Changes once per report of the measured     not yet routed
-                               into capture_sample           handshake                                                        region, 63 link cycles apart or more. The
-                               (event_timer)                                                                                  change is the edge between the second and
-                                                                                                                              third stages.
-C31  rx_sclk[s]  engine        capture time and region       quasi-static  allowed      core.phase.time_copy*                 Written a link cycle before the toggle of   not yet routed
-                               (l1t_core) into time_copy                                core.phase.region_copy*               C30 moves and held until the next report.
-                               and region_copy                                                                                Loaded as that change is seen.
-                               (event_timer)
-C32  rx_sclk[s]  engine        first_pulse (l1t_core) into   two-flop      none         core.phase.first_meta*                As C18, for the report of the first frame   not yet routed
-                               first_meta (event_timer)      synchronizer                                                     after a region aligns.
-C33  eth_rx      eth_tx        published_gray                Gray pointer  none         core.host.fifo.write_gray_meta*       Write pointer of whole committed requests,  not yet routed
+C29  rx_sclk[s]  engine        capture_toggle (frame_start)  toggle        none         core.phase.capture_sample*            Changes once per report of the region, 63   not yet routed
+                               into capture_sample           handshake                                                        link cycles apart or more, and is cleared
+                               (event_timer)                                                                                  with capture_valid by the side's reset.
+                                                                                                                              Two stages. A change is the difference
+                                                                                                                              between the second stage and
+                                                                                                                              capture_taken.
+C30  rx_sclk[s]  engine        capture_time and              quasi-static  allowed      core.phase.start*                     Written a link cycle before the toggle of   not yet routed
+                               capture_valid (frame_start)                              core.phase.valid_copy*                C29 moves and held until the next report.
+                               into start and valid_copy                                                                      Loaded as the change is taken, 2 to 11
+                               (event_timer)                                                                                  engine cycles after it moves. A change
+                                                                                                                              with the valid bit clear is ignored.
+C31  eth_rx      eth_tx        published_gray                Gray pointer  none         core.host.fifo.write_gray_meta*       Write pointer of whole committed requests,  not yet routed
                                (request_fifo) into                                                                            one bit changing per eth_rx cycle. Two
                                write_gray_meta                                                                                eth_tx stages.
-C34  eth_tx      eth_rx        read_gray (request_fifo)      Gray pointer  none         core.host.fifo.read_gray_meta*        Read pointer, one bit changing per eth_tx   not yet routed
+C32  eth_tx      eth_rx        read_gray (request_fifo)      Gray pointer  none         core.host.fifo.read_gray_meta*        Read pointer, one bit changing per eth_tx   not yet routed
                                into read_gray_meta                                                                            cycle. Two eth_rx stages.
-C35  eth_rx      eth_tx        memory (request_fifo,         elastic       allowed      core.host.fifo.memory*                An entry is read only behind the            not yet routed
+C33  eth_rx      eth_tx        memory (request_fifo,         elastic       allowed      core.host.fifo.memory*                An entry is read only behind the            not yet routed
                                DP16KD) read in eth_tx        buffer                     core.host.fifo.fetched*               synchronized write pointer, at least three
                                                                                                                               eth_rx cycles after it was written.
-C36  eth_tx      eth_rx        eth_tx_reset into the write   reset         allowed      core.host.fifo_write_clear.*          The FIFO is cleared only while both         not yet routed
+C34  eth_tx      eth_rx        eth_tx_reset into the write   reset         allowed      core.host.fifo_write_clear.*          The FIFO is cleared only while both         not yet routed
                                clear (domain_reset)          synchronizer                                                     domains are in reset. Asserted
                                                                                                                               asynchronously, released through eth_rx
                                                                                                                               stages.
-C37  eth_rx      eth_tx        eth_rx_reset into the read    reset         allowed      core.host.fifo_read_clear.*           As C29, released through eth_tx stages.     not yet routed
+C35  eth_rx      eth_tx        eth_rx_reset into the read    reset         allowed      core.host.fifo_read_clear.*           As C34, released through eth_tx stages.     not yet routed
                                clear (domain_reset)          synchronizer
 ===  ==========  ============  ============================  ============  ===========  ====================================  ==========================================  ==============
 
@@ -487,11 +486,12 @@ routing delays, from the edge that writes an entry to the edge that samples
 it. The receive testbench ran in its margin-only mode (seed 3, region 4 at
 A = 4 and skew +2) at 24 engine clock phases from 0.5 to 12 ns, with the event
 start taken from the markers. The board starts its events 16.1 to 26.8 ns
-after T(e) (specification section 13), and its rows are scaled to the
-earliest start for C19 and C20 and to the latest for C23. The board testbench
-ran its short case with a monitor of the output buffer and the framer bound
-in, which is not kept in the repository. The smallest margins are listed
-below.
+after T(e) (specification section 13), and its rows are scaled to the earliest
+start for C19 and C20 and to the latest for C23. The receive testbench now
+takes its event start from modelled frame starts, and its sweep has not been
+repeated since. The board testbench ran its short case with a monitor of the
+output buffer and the framer bound in, which is not kept in the repository.
+The smallest margins are listed below.
 
 ========  ========================================  ================  =====================================
 Crossing  Entry                                     Smallest margin   Run

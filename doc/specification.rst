@@ -176,48 +176,61 @@ offset is 0. The first bit of region r's frame for event e is expected at
 T(e) + A(r), and it is accepted inside a skew window of plus or minus 2 link
 cycles around that time. A region outside the window is misaligned.
 
+The window is checked on the frame start that each region measures in board
+time (section 4.3) for every frame, less 4 A(r) UI. A frame whose start lies
+within 8 UI of the phase time, modulo the event of 252 UI, is inside the
+window at every clock phase, and one 9 UI or more away is outside it.
+
 4.2 Taking the event phase
 --------------------------
 
 After a reset, and after the reference clock returns, every region trains
-(section 5). A region reports its frame start once when it aligns and then
-once per event while its frames pass the arrival window. The report is the
-region's marker, which its receiver raises MARKER_BEAT - A(r) beats after the
-frame start, or for the first frame after alignment a pulse at the same beat.
-The engine keeps each region's last report as the engine cycle in which it
-was seen, and replays it once per event period. A report is kept for 4,096 to
-8,192 event periods (1.84 to 3.69 ms), longer than a region's training
-(1.23 ms in the board testbench with every tap of the delay line scanned), so
-a region that aligned and was then retrained still counts for its phase.
+(section 5). Each aligned region then reports its frame start F(r) once per
+frame, with its marker, which its receiver raises MARKER_BEAT - A(r) beats
+after the frame start, or for the first frame after alignment with a pulse at
+the same beat. F(r) is the board time of the frame start less 4 A(r) UI
+(section 4.3), so every region inside the window gives an F(r) within 8 UI of
+the phase time. The engine keeps each region's last F(r) for 4,096 to 8,192
+event periods (1.84 to 3.69 ms), longer than a region's training (1.23 ms in
+the board testbench with every tap of the delay line scanned), so a region
+that aligned and was then retrained still counts for its phase. A report
+cleared by a reset of its receive side is not a report, and the kept F(r) of
+that region stays.
 
-For each region a with a kept report, N(a) is the number of regions whose
-report falls in the same engine cycle as a's or up to two cycles before or
-after it (a counts itself). Two link cycles are 1.14 engine cycles and the
-report's synchronizer adds less than one, so every region within the skew
-window of plus or minus 2 link cycles is counted, and none more than 5.25
-link cycles away. In each event period the region with the largest N(a) is found, with
-ties to the lower region number. The event phase is taken from it at the end
-of the first period in which every region has reported, or 16 event periods
-after the first report, whichever is first.
+For each region a with a kept F(a), N(a) is the number of kept regions whose F
+lies within 8 UI of F(a), modulo 252 UI (a counts itself). The engine counts
+N(a) for one region per engine cycle, in board cycles 1 to 6 of each event
+period, and holds back new reports from the last board cycle of the period
+before until the counts are done, so that every count of a period sees the
+same values. The region with the largest N(a) is found, with ties to the lower
+region number. The event phase is taken from it at the end of the first period
+whose counts include every region, or 16 event periods after the first report,
+whichever is first. Until the chosen region reports again, the choice follows
+the largest N(a) of each period, so a region that reported once and went quiet
+is not waited for.
 
 The phase is retaken when, in 4 event periods running, the largest N(a)
 exceeds the N of the region that gives the phase. This happens when one
-mistimed region aligned first after a reset. Every region outside the window
-of the phase is flagged misaligned and retrained by its own receiver (section
-4.1), so the mistimed region is flagged bad for as long as it stays out of
-its window. Regions align at different times after a reset, usually more than
-16 event periods apart, so the phase region is the one found among those
-aligned at that time. The output is exact against its T(e), and it moves
-between resets by the difference of the regions' arrivals, up to 2 link
-cycles.
+mistimed region aligned first after a reset. Regions align at different times
+after a reset, usually more than 16 event periods apart, so the phase region
+is the one found among those aligned at that time. The output is exact
+against its T(e), and it moves between resets by the difference of the
+regions' arrivals, up to 2 link cycles.
 
-The receivers check the arrival window against the engine's event tag
-(section 5), which changes at a fixed timer value and so follows the event
-start. The event start moves by up to 6 UI against the phase region's frame
-start (section 13), and the tag reaches rx_sclk with one link cycle of
-uncertainty, so the window seen from the phase region's frame start can be
-narrower than plus or minus 2 link cycles on one side. A region that arrives
-2 link cycles from the phase region can then be flagged misaligned.
+The phase time is F of the phase region. After a take or a retake, the next
+report of the phase region gives it at once. While the phase stands, a new F
+of the phase region is taken once two of its reports running agree on it.
+Reports give a phase time only after the phase has been taken (steps MEASURE
+and RUN), never while the reports are being collected (SEARCH).
+
+Every status entry of a frame carries the frame's F(r). At the status read of
+an event the halo router marks a region misaligned, and its event bad, when
+that F(r) lies more than 8 UI from the phase time of the event. The phase time
+is kept per event parity, because the phase can move between an event's start
+and its status read. While the phase stands, and not while it moves, the
+engine also retrains a region whose report lies more than 8 UI from the phase
+time. It compares the reports of the period with the phase time in board
+cycle 7.
 
 A phase is used only once the frame start of its region has been measured to
 the UI (section 4.3). To change it, the engine lets the last event on the old
@@ -275,18 +288,21 @@ link-cycle clock of its own PLL and 3 UI from every engine edge, and a divider
 edge or an engine clock that starts one edge or one VCO cycle off changes
 which cycle sees a rise but not the board time found.
 
-Each receive side searches lane 0 of the region whose phase the engine asks
-for, with the sync search of the receive lanes. At the region's report it
-takes the board time of the cycle in which the pattern ended, adds the bit
-position of frame bit 0 and subtracts 4 UI when lane 0 is read from its
-delayed copy. This frame start goes to the engine with the region's number.
-The engine starts its events on the first engine edge at or after a fixed
-board time from it. The transmit side starts each output frame on the
-tx_sclk edge that lies 0 to 3 UI ahead of the frame start plus 840 UI less
-its pipeline, and its output lanes delay the stream by the remaining 0 to 3 UI
-ahead of the ODDRX2F. Since 840 UI is 60 reference periods, the output frame
-starts at the same UI of its reference period as the input frame, 6 periods
-later modulo 18.
+Every region searches its own lane 0 with the sync search of the receive lanes
+and keeps the result for seven cycles. At each of its reports it takes the
+board time of its side in the report cycle, adds the bit position of frame bit
+0 found 5 - A(r) cycles earlier, and subtracts 4 UI when lane 0 is read from
+its delayed copy (found a cycle earlier). The report comes MARKER_BEAT link
+cycles after the region's own view of the event phase, so the result is the
+frame start less 4 A(r) UI, plus a fixed delay that the event start allows
+for. This frame start goes to the engine (section 4.2) and into the region's
+status entry of the frame. The engine starts its events on the first engine
+edge at or after a fixed board time from the phase time. The transmit side
+starts each output frame on the tx_sclk edge that lies 0 to 3 UI ahead of the
+frame start plus 840 UI less its pipeline, and its output lanes delay the
+stream by the remaining 0 to 3 UI ahead of the ODDRX2F. Since 840 UI is 60
+reference periods, the output frame starts at the same UI of its reference
+period as the input frame, 6 periods later modulo 18.
 
 Board time depends on the marker phase and on the fixed delays of the sample
 paths, not on which edges the clocks started on. The marker must reach every
@@ -339,6 +355,13 @@ misaligned (section 4.1)        event bad, region retrained
 region not aligned              event bad
 region disabled by the host     event bad, no retraining
 ==============================  ===============================================
+
+A region counts as aligned for an event only when its receiver stayed aligned
+through the two whole board periods before the status read and up to it, and
+the status entry carries the event's tag. The status entries of a region that
+stopped writing can then never be taken for a later event, and a region that
+aligns again is used once it has stayed aligned for two board periods. The
+first events on a new phase are used like any other.
 
 Retraining affects only the region concerned. The other regions and the event
 phase are not disturbed, except through the rule of section 4.2.
@@ -753,7 +776,7 @@ Bits       Field             Meaning
 35 to 30   out of region     region sent a candidate outside its range
 29 to 24   kept jets         number of jets kept by the stitcher, 0 to 48
 23         settings bank     bank used by this event (section 15)
-22 to 17   aligned           region aligned
+22 to 17   aligned           region aligned and its entry of this event read
 16 to 0    reserved          zero
 =========  ================  =================================================
 

@@ -26,7 +26,9 @@ Host protocol models        request and replay rules of the  make model
 Matching study              physics target, 10,000 events    matching_study
 Primitive models            ECP5 clock and I/O models        tests/primitives
 Engine testbench            region_engine against the model  tb/engine/run.sh
-Receive testbench           lanes, receivers, router         tb/rx/run.sh
+Receive testbench           lanes, receivers, router, late   tb/rx/run.sh
+                            frame starts, dropped alignment,
+                            captures cleared by a reset
 Back-end testbench          axis, stitcher, sorter, framer   tb/back/run.sh
 Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
                             drop rules, resets of each side

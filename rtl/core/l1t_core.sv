@@ -61,7 +61,12 @@ module l1t_core
   // ==========================================================================
   logic [1:0]                  event_tag;
   logic [REGIONS-1:0]          engine_retrain;
-  logic [REGIONS-1:0]          marker, report, first_report;
+  logic [REGIONS-1:0]          region_aligned;
+  logic [REGIONS-1:0]          capture_toggle, capture_valid;
+  board_time_t [REGIONS-1:0]   capture_time;
+  logic [1:0][4:0]             side_period;
+  logic [1:0][3:0]             side_fine;
+  logic [1:0]                  side_label_valid;
   logic [5:0]                  read_address;
   logic                        status_read_parity;
   logic [BUFFER_WORD_BITS-1:0] read_data [REGIONS];
@@ -88,8 +93,9 @@ module l1t_core
     // Training state is read by the testbench through the hierarchy
     /* verilator lint_off UNUSEDSIGNAL */
     logic [INPUT_LANES-1:0] lane_trained;
-    logic                   lane_retrain, aligned;
+    logic                   lane_retrain;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic                   aligned, marker;
 
     region_receiver #(.REGION(3'(region))) receiver (
       .clk             (rx_sclk[SIDE]),
@@ -105,7 +111,8 @@ module l1t_core
       .arrival_offset  (arrival_offset[region]),
       .event_tag       (event_tag),
       .engine_retrain  (engine_retrain[region]),
-      .marker          (marker[region]),
+      .marker          (marker),
+      .frame_start     (capture_time[region]),
       .word_write      (word_write),
       .word_address    (word_address),
       .word_data       (word_data),
@@ -118,23 +125,20 @@ module l1t_core
     // both at beat 5 - A(r) and registered
     logic       aligned_last;
     logic [6:1] aligned_rise;
-    logic       first_frame, first_pulse, frame_report;
+    logic       first_frame, frame_report;
 
     always_ff @(posedge rx_sclk[SIDE] or posedge rx_reset[SIDE])
       if (rx_reset[SIDE]) begin
         aligned_last <= 1'b0;
         aligned_rise <= '0;
-        first_pulse  <= 1'b0;
         frame_report <= 1'b0;
       end else begin
         aligned_last <= aligned;
         aligned_rise <= {aligned_rise[5:1], aligned && !aligned_last};
-        first_pulse  <= first_frame;
-        frame_report <= marker[region] || first_frame;
+        frame_report <= marker || first_frame;
       end
 
-    assign report[region]       = frame_report;
-    assign first_report[region] = first_pulse;
+    assign region_aligned[region] = aligned_last;
 
     always_comb begin
       first_frame = 1'b0;
@@ -144,6 +148,20 @@ module l1t_core
         else
           first_frame |= aligned && !aligned_last;
     end
+
+    frame_start start (
+      .clk            (rx_sclk[SIDE]),
+      .reset          (rx_reset[SIDE]),
+      .lane_raw       (rx_data[INPUT_LANES * region]),
+      .arrival_offset (arrival_offset[region]),
+      .report         (frame_report),
+      .period         (side_period[SIDE]),
+      .fine           (side_fine[SIDE]),
+      .label_valid    (side_label_valid[SIDE]),
+      .capture_toggle (capture_toggle[region]),
+      .capture_valid  (capture_valid[region]),
+      .capture_time   (capture_time[region])
+    );
 
     elastic_buffer buffer (
       .write_clk          (rx_sclk[SIDE]),
@@ -162,169 +180,49 @@ module l1t_core
   end
 
   // ==========================================================================
-  // Frame starts in board time, in the receive clock of each side
+  // Board time, in the receive clock of each side
   // ==========================================================================
   // Each side labels its cycles with the board time (reference period 0 to
   // 17 and UI 0 to 13) from its own PLL's marker and the engine's board
-  // toggle, as the frame timer does for tx_sclk. It then finds lane 0's sync
-  // pattern, to the UI, for the region whose phase the engine asks for.
-  logic [1:0]      capture_toggle;
-  logic [1:0][2:0] capture_region;
-  logic [1:0][8:0] capture_time;
-  logic            board_toggle, phase_toggle, event_skip;
-  logic [2:0]      phase_region;
-  logic [8:0]      phase_time;
+  // toggle, as the frame timer does for tx_sclk. Every region of the side
+  // takes its frame start from these labels.
+  logic       board_toggle, phase_toggle, event_skip;
+  logic [8:0] phase_time;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
-    localparam int FIRST = 3 * side;
-
-    // Board time, as in the frame timer
-    logic [4:0] period;
-    logic [3:0] fine;
-    logic       label_valid, flip;
-
     board_time board (
       .clk              (rx_sclk[side]),
       .reset            (rx_reset[side]),
       .reference_marker (reference_marker[side]),
       .board_toggle     (board_toggle),
-      .period           (period),
-      .fine             (fine),
-      .label_valid      (label_valid)
+      .period           (side_period[side]),
+      .fine             (side_fine[side]),
+      .label_valid      (side_label_valid[side])
     );
-
-    // Region asked for, held for many events
-    logic [2:0] select_meta, select;
-    logic [1:0] local_region;
-    logic       on_side;
-
-    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
-      if (rx_reset[side]) begin
-        select_meta <= '0;
-        select      <= '0;
-      end else begin
-        select_meta <= phase_region;
-        select      <= select_meta;
-      end
-
-    assign on_side      = (select >= 3'd3) == 1'(side) && select < 3'd6;
-    assign local_region = 2'(select - 3'(FIRST));
-
-    // Sync pattern on lane 0 of that region, kept for seven cycles. The
-    // report comes 5 - A(r) cycles after the pattern, or 6 - A(r) for a lane
-    // 0 read from its delayed copy.
-    logic [3:0]      word, word_last, word_before;
-    logic [10:0]     window;
-    logic [3:0]      match;
-    logic [1:0]      offset;
-    logic [2:0]      arrival;
-    logic            report_last, report_rise, found;
-    logic [6:0][2:0] history;
-    logic [2:0]      near, far;
-
-    logic chosen_report;
-
-    always_comb begin
-      word          = rx_data[INPUT_LANES * FIRST];
-      arrival       = arrival_offset[FIRST];
-      chosen_report = report[FIRST];
-      for (int index = 1; index < 3; index++)
-        if (local_region == 2'(index)) begin
-          word          = rx_data[INPUT_LANES * (FIRST + index)];
-          arrival       = arrival_offset[FIRST + index];
-          chosen_report = report[FIRST + index];
-        end
-    end
-
-    assign report_rise = chosen_report && !report_last;
-
-    assign window = {word[2:0], word_last, word_before};
-
-    always_comb begin
-      offset = '0;
-      for (int candidate = 0; candidate < 4; candidate++)
-        match[candidate] = window[candidate +: 8] == SYNC_GROUPS;
-      for (int candidate = 3; candidate >= 0; candidate--)
-        if (match[candidate])
-          offset = 2'(candidate);
-    end
-
-    assign found = match != '0;
-    assign near  = history[5 - int'(arrival)];
-    assign far   = history[6 - int'(arrival)];
-
-    always_ff @(posedge rx_sclk[side]) begin
-      word_last   <= word;
-      word_before <= word_last;
-      history     <= {history[5:0], {found, offset}};
-      report_last <= chosen_report;
-    end
-
-    // Frame start = label + offset, less 4 UI for the delayed copy
-    logic [5:0] fine_sum;
-    logic       hit;
-
-    assign hit      = report_rise && on_side && label_valid && (near[2] || far[2]);
-    assign fine_sum = near[2] ? 6'(fine) + 6'(near[1:0]) : 6'(fine) + 6'(far[1:0]) - 6'd4;
-
-    logic       toggle;
-    logic [2:0] region_taken;
-    logic [8:0] time_taken;
-
-    always_ff @(posedge rx_sclk[side] or posedge rx_reset[side])
-      if (rx_reset[side]) begin
-        toggle       <= 1'b0;
-        region_taken <= '0;
-        time_taken   <= '0;
-        flip         <= 1'b0;
-      end else begin
-        flip <= hit;
-        if (flip)
-          toggle <= !toggle;
-        if (hit) begin
-          region_taken <= select;
-          if (fine_sum[5])
-            time_taken <= {period == '0 ? 5'd17 : period - 1'b1, 4'(fine_sum + 6'd14)};
-          else if (fine_sum >= 6'd14)
-            time_taken <= {period == 5'd17 ? '0 : period + 1'b1, 4'(fine_sum - 6'd14)};
-          else
-            time_taken <= {period, fine_sum[3:0]};
-        end
-      end
-
-    assign capture_toggle[side] = toggle;
-    assign capture_region[side] = region_taken;
-    assign capture_time[side]   = time_taken;
   end
 
   // ==========================================================================
   // Event phase and halo router
   // ==========================================================================
-  logic                          timer_locked, timer_started;
-  logic [5:0]                    timer;
-  logic [1:0]                    event_count;
-  logic [1:0][REGIONS-1:0]       window_ok;
+  logic       timer_locked, timer_started;
+  logic [5:0] timer;
+  logic [1:0] event_count;
 
   event_timer phase (
     .clk              (engine_clk),
     .reset            (engine_reset),
-    .marker           (marker),
     .event_tag        (event_tag),
     .retrain          (engine_retrain),
     .locked           (timer_locked),
     .started          (timer_started),
     .timer            (timer),
     .event_count      (event_count),
-    .window_ok        (window_ok),
-    .exact_enable     (1'b1),
-    .first_report     (first_report),
     .reference_marker (reference_marker[1]),
     .capture_toggle   (capture_toggle),
-    .capture_region   (capture_region),
+    .capture_valid    (capture_valid),
     .capture_time     (capture_time),
     .board_toggle     (board_toggle),
     .event_skip       (event_skip),
-    .phase_region     (phase_region),
     .phase_toggle     (phase_toggle),
     .phase_time       (phase_time)
   );
@@ -353,7 +251,9 @@ module l1t_core
     .started              (timer_started),
     .timer                (timer),
     .event_count          (event_count),
-    .window_ok            (window_ok),
+    .phase_time           (phase_time),
+    .board_toggle         (board_toggle),
+    .region_aligned       (region_aligned),
     .active_bank          (active_bank),
     .seed_band            (seed_band),
     .region_enable        (region_enable),

@@ -8,7 +8,6 @@ module event_timer
   input  logic                         clk,
   input  logic                         reset,
 
-  input  logic [REGIONS-1:0]           marker,
   output logic [1:0]                   event_tag,
   output logic [REGIONS-1:0]           retrain,
 
@@ -16,22 +15,15 @@ module event_timer
   output logic                         started,
   output logic [5:0]                   timer,
   output logic [1:0]                   event_count,
-  output logic [1:0][REGIONS-1:0]      window_ok,
 
-  // Measured frame starts of the receive sides. Left at their defaults, the
-  // timer takes its phase from the markers alone: from region 0's first
-  // report, then from a larger group as in the exact mode.
-  input  logic                         exact_enable     = 1'b0,
-  input  logic [REGIONS-1:0]           first_report     = '0,
-  input  logic                         reference_marker = 1'b0,
-  input  logic [1:0]                   capture_toggle   = '0,
-  input  logic [1:0][2:0]              capture_region   = '0,
-  input  logic [1:0][8:0]              capture_time     = '0,
+  input  logic                         reference_marker,
+  input  logic [REGIONS-1:0]           capture_toggle,
+  input  logic [REGIONS-1:0]           capture_valid,
+  input  board_time_t [REGIONS-1:0]    capture_time,
   output logic                         board_toggle,
   output logic                         event_skip,
-  output logic [2:0]                   phase_region,
   output logic                         phase_toggle,
-  output logic [8:0]                   phase_time
+  output board_time_t                  phase_time
 );
 
   localparam int TAKE_PERIODS   = 16;
@@ -78,43 +70,54 @@ module event_timer
     end
 
   // ==========================================================================
-  // Report synchronizers
+  // Captured frame starts
   // ==========================================================================
-  // A region reports its frame start with its marker, and once with a pulse
-  // at the same beat in the first frame after it aligns. Only the marker
-  // says that the region's frame of this event is in the buffer.
-  logic [REGIONS-1:0] marker_meta, marker_sync, marker_last, marker_seen;
-  logic [REGIONS-1:0] first_meta, first_sync, first_last, report_seen;
+  // Each region's frame start is kept until its next report. A change of the
+  // capture toggle is taken only outside the scan cycles, so that every
+  // comparison of a period sees the same starts. The time and valid bit stay written for
+  // a whole event after the toggle moves, so they are sampled directly, and a
+  // change with the valid bit clear is a receive-side reset.
+  logic [REGIONS-1:0][1:0]   capture_sample;
+  logic [REGIONS-1:0]        capture_taken, taking, taken, valid_copy, report_seen;
+  board_time_t [REGIONS-1:0] start;
+  logic                      scan_hold;
+
+  assign scan_hold = board_cycle <= 6'd6 || board_cycle == 6'(EVENT_CYCLES - 1);
+
+  always_comb
+    for (int region = 0; region < REGIONS; region++)
+      taking[region] = capture_sample[region][1] != capture_taken[region] && !scan_hold;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      marker_meta <= '0;
-      marker_sync <= '0;
-      marker_last <= '0;
-      first_meta  <= '0;
-      first_sync  <= '0;
-      first_last  <= '0;
-    end else begin
-      marker_meta <= marker;
-      marker_sync <= marker_meta;
-      marker_last <= marker_sync;
-      first_meta  <= first_report;
-      first_sync  <= first_meta;
-      first_last  <= first_sync;
-    end
+      capture_sample <= '0;
+      capture_taken  <= '0;
+      taken          <= '0;
+    end else
+      for (int region = 0; region < REGIONS; region++) begin
+        capture_sample[region] <= {capture_sample[region][0], capture_toggle[region]};
+        if (taking[region])
+          capture_taken[region] <= capture_sample[region][1];
+        taken[region] <= taking[region];
+      end
 
-  assign marker_seen = marker_sync & ~marker_last;
-  assign report_seen = marker_seen | first_sync & ~first_last;
+  always_ff @(posedge clk)
+    for (int region = 0; region < REGIONS; region++)
+      if (taking[region]) begin
+        valid_copy[region] <= capture_valid[region];
+        if (capture_valid[region])
+          start[region] <= capture_time[region];
+      end
+
+  assign report_seen = taken & valid_copy;
 
   // ==========================================================================
   // Report memory
   // ==========================================================================
-  // Each region's last report is replayed once per period at the board cycle
-  // where it was seen, so a region that aligned once and was then retrained
-  // still counts for its phase until its memory expires.
-  logic [REGIONS-1:0][5:0]  report_cycle;
-  logic [REGIONS-1:0]       fresh, stale, known, replay;
-  logic [MEMORY_BITS-1:0]   memory_count;
+  // A region that aligned once and was then retrained still counts with its
+  // last frame start until its memory expires
+  logic [REGIONS-1:0]     fresh, stale, known;
+  logic [MEMORY_BITS-1:0] memory_count;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -131,133 +134,86 @@ module event_timer
         fresh <= fresh | report_seen;
     end
 
-  always_ff @(posedge clk)
-    for (int region = 0; region < REGIONS; region++)
-      if (report_seen[region])
-        report_cycle[region] <= board_cycle;
-
   assign known = fresh | stale;
-
-  always_comb
-    for (int region = 0; region < REGIONS; region++)
-      replay[region] = report_seen[region] || known[region] && report_cycle[region] == board_cycle;
 
   // ==========================================================================
   // Majority
   // ==========================================================================
-  // A region is centred two cycles after its replay, and N(a) counts the
-  // regions replayed up to two cycles before or after a's. Two link cycles
-  // are 1.14 engine cycles, and the synchronizers add up to one more.
-  logic [REGIONS-1:0] replay_1, replay_2, replay_3, replay_4, present, centre;
-  logic [2:0]         count, first, best_count, best_region, period_count, period_region;
-  logic [2:0]         support, period_support;
-  logic               best_valid, period_valid, better, all_known;
+  // Board cycles 1 to 6 count N(a) for region a = cycle - 1, the kept regions
+  // whose start lies within 8 UI of a's. The largest N wins, ties to the
+  // lower region, and the result stands at the end of the period. Cycle 7
+  // compares the starts with the phase time instead, for retraining. The
+  // start compared with the others is picked a cycle ahead.
+  logic [2:0]         phase_region, scan_region, count, best_count, best_region, support;
+  logic [2:0]         counted_region, counted;
+  logic               scan_valid, check_cycle, counted_valid, best_valid, counted_all, larger;
+  logic [REGIONS-1:0] close;
+  board_time_t        reference;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      replay_1 <= '0;
-      replay_2 <= '0;
-      replay_3 <= '0;
-      replay_4 <= '0;
+      scan_valid  <= 1'b0;
+      check_cycle <= 1'b0;
     end else begin
-      replay_1 <= replay;
-      replay_2 <= replay_1;
-      replay_3 <= replay_2;
-      replay_4 <= replay_3;
-    end
-
-  assign present = replay | replay_1 | replay_2 | replay_3 | replay_4;
-  assign centre  = replay_2;
-
-  always_comb begin
-    count = '0;
-    first = '0;
-    for (int region = 0; region < REGIONS; region++)
-      count = count + 3'(present[region]);
-    for (int region = REGIONS - 1; region >= 0; region--)
-      if (centre[region])
-        first = 3'(region);
-  end
-
-  assign better    = centre != '0 && (!best_valid || best_count < count ||
-                                      (count == best_count && first < best_region));
-  assign all_known = known == '1;
-
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      best_valid     <= 1'b0;
-      period_valid   <= 1'b0;
-      support        <= '0;
-      period_support <= '0;
-    end else if (board_wrap) begin
-      best_valid     <= 1'b0;
-      period_valid   <= best_valid || better;
-      support        <= '0;
-      period_support <= centre[phase_region] ? count : support;
-    end else begin
-      if (better)
-        best_valid <= 1'b1;
-      if (centre[phase_region])
-        support <= count;
+      scan_valid  <= board_cycle <= 6'd5 && known[3'(board_cycle)];
+      check_cycle <= board_cycle == 6'd6;
     end
 
   always_ff @(posedge clk) begin
-    if (better) begin
-      best_count  <= count;
-      best_region <= first;
-    end
-    if (board_wrap) begin
-      period_count  <= better ? count : best_count;
-      period_region <= better ? first : best_region;
-    end
+    scan_region <= 3'(board_cycle);
+    reference   <= board_cycle == 6'd6 ? phase_time : start[3'(board_cycle)];
   end
 
-  // ==========================================================================
-  // Captured frame starts
-  // ==========================================================================
-  logic [1:0][2:0] capture_sample, region_copy;
-  logic [1:0][8:0] time_copy;
-  logic [1:0]      capture_seen, copy_ready;
-  logic            capture_hit;
-  logic [8:0]      capture_value;
+  always_comb begin
+    count = '0;
+    for (int region = 0; region < REGIONS; region++) begin
+      close[region] = known[region] && start_near(reference, start[region]);
+      count         = count + 3'(close[region]);
+    end
+  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      capture_sample <= '0;
-      copy_ready     <= '0;
-    end else
-      for (int side = 0; side < 2; side++) begin
-        capture_sample[side] <= {capture_sample[side][1:0], capture_toggle[side]};
-        copy_ready[side]     <= capture_seen[side];
+      counted_valid <= 1'b0;
+      best_valid    <= 1'b0;
+      support       <= '0;
+      counted_all   <= 1'b0;
+    end else begin
+      counted_valid <= scan_valid;
+      if (board_cycle == 6'd1)
+        counted_all <= known == '1;
+      if (board_wrap) begin
+        best_valid <= 1'b0;
+        support    <= '0;
+      end else if (counted_valid) begin
+        if (!best_valid || counted > best_count)
+          best_valid <= 1'b1;
+        if (counted_region == phase_region)
+          support <= counted;
       end
+    end
 
-  always_comb
-    for (int side = 0; side < 2; side++)
-      capture_seen[side] = capture_sample[side][2] != capture_sample[side][1];
-
-  // The region and time were written a cycle before their toggle moved, so
-  // they are taken as the change is seen and used a cycle later
-  always_ff @(posedge clk)
-    for (int side = 0; side < 2; side++)
-      if (capture_seen[side]) begin
-        region_copy[side] <= capture_region[side];
-        time_copy[side]   <= capture_time[side];
-      end
-
-  always_comb begin
-    capture_hit   = 1'b0;
-    capture_value = time_copy[0];
-    for (int side = 0; side < 2; side++)
-      if (copy_ready[side] && region_copy[side] == phase_region) begin
-        capture_hit   = exact_enable && board_ready;
-        capture_value = time_copy[side];
-      end
+  always_ff @(posedge clk) begin
+    counted        <= count;
+    counted_region <= scan_region;
+    if (counted_valid && (!best_valid || counted > best_count)) begin
+      best_count  <= counted;
+      best_region <= counted_region;
+    end
   end
+
+  // ==========================================================================
+  // Phase
+  // ==========================================================================
+  // SEARCH collects reports and MEASURE waits for the chosen region's frame
+  // start. A new phase in RUN is `pending` while the timer stops after its
+  // last event, holds at FREEZE_CYCLE and is released on the new cycle.
+  typedef enum logic [1:0] {SEARCH, MEASURE, RUN} step_t;
 
   // Board cycle 2 r + h starts 3 + 7 h UI into period r, so the event starts
   // on cycle 2 (r + START_PERIODS) + h, h counting the engine edges below
   // fine + START_FINE. The timer is released FREEZE_CYCLE cycles after it.
-  function automatic logic [5:0] release_of(input logic [8:0] frame_start);
+  function automatic logic [5:0] release_of(input board_time_t frame_start);
     logic [4:0] fine;
     logic [1:0] edges;
     logic [6:0] value;
@@ -271,41 +227,32 @@ module event_timer
     return value[5:0];
   endfunction
 
-  // ==========================================================================
-  // Phase
-  // ==========================================================================
-  // SEARCH collects reports and MEASURE waits for the chosen region's frame
-  // start. A new phase in RUN is `pending` while the timer stops after its
-  // last event, holds at FREEZE_CYCLE and is released on the new cycle.
-  typedef enum logic [1:0] {SEARCH, MEASURE, RUN} step_t;
-
-  step_t      step;
-  logic       awaiting, pending, stopping, frozen, publish, publish_wait, moving;
-  logic [4:0] take_count;
-  logic [2:0] retake_count;
-  logic [5:0] release_cycle;
-  logic [6:0] since_wrap;
-  logic [8:0] candidate_time, next_time;
-  logic       candidate_valid, larger, coarse, take, retake, accept, wrap, release_now, freezing;
+  step_t       step;
+  logic        awaiting, pending, stopping, frozen, publish, publish_wait, moving;
+  logic [4:0]  take_count;
+  logic [2:0]  retake_count;
+  logic [5:0]  release_cycle;
+  logic [6:0]  since_wrap;
+  board_time_t candidate_time, next_time, capture_value;
+  logic        candidate_valid, capture_hit, take, retake, accept, wrap, release_now, freezing;
 
   assign wrap   = locked && timer == 6'(EVENT_CYCLES - 1);
-  assign larger = period_valid && period_count > period_support && period_region != phase_region;
+  assign larger = best_valid && best_count > support && best_region != phase_region;
 
-  // Without measured frame starts the phase is taken at region 0's report
-  assign coarse = !exact_enable && step == SEARCH && replay[0];
-  assign take   = step == SEARCH && (coarse || exact_enable && board_wrap && period_valid &&
-                                    (all_known || take_count == 5'(TAKE_PERIODS)));
+  assign take   = step == SEARCH && board_wrap && best_valid &&
+                  (counted_all || take_count == 5'(TAKE_PERIODS));
   assign retake = step == RUN && board_wrap && larger && retake_count == 3'(RETAKE_PERIODS - 1);
 
   // A frame start asked for is used at once, and a change of the running
   // region's frame start once two captures agree on it
-  assign accept = capture_hit && !pending &&
-                  (awaiting || candidate_valid && capture_value == candidate_time &&
-                               capture_value != phase_time);
+  assign capture_hit   = report_seen[phase_region] && board_ready && step != SEARCH;
+  assign capture_value = start[phase_region];
+  assign accept        = capture_hit && !pending &&
+                         (awaiting || candidate_valid && capture_value == candidate_time &&
+                                      capture_value != phase_time);
 
   assign freezing    = !frozen && !locked && timer == 6'(FREEZE_CYCLE - 1);
-  assign release_now = pending && frozen && since_wrap >= 7'(LOOP_CLEAR) &&
-                       (exact_enable ? board_cycle == release_cycle : replay[phase_region]);
+  assign release_now = pending && frozen && since_wrap >= 7'(LOOP_CLEAR) && board_cycle == release_cycle;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -336,7 +283,7 @@ module event_timer
         take_count <= take_count + 1'b1;
 
       if (take) begin
-        phase_region <= coarse ? '0 : period_region;
+        phase_region <= best_region;
         step         <= MEASURE;
         awaiting     <= 1'b1;
       end
@@ -344,17 +291,16 @@ module event_timer
       // Until the chosen region's frame start comes, the choice follows the
       // largest group, so a region that reported once and went quiet is
       // not waited for
-      if (exact_enable && step == MEASURE && board_wrap && period_valid)
-        phase_region <= period_region;
+      if (step == MEASURE && board_wrap && best_valid)
+        phase_region <= best_region;
 
       if (step == RUN && board_wrap)
         retake_count <= larger && !retake ? retake_count + 1'b1 : '0;
 
       if (retake) begin
-        phase_region    <= period_region;
+        phase_region    <= best_region;
         candidate_valid <= 1'b0;
-        awaiting        <= exact_enable;
-        pending         <= !exact_enable;
+        awaiting        <= 1'b1;
       end
 
       if (capture_hit) begin
@@ -388,16 +334,8 @@ module event_timer
       if (stopping)
         locked <= 1'b0;
 
-      // A coarse take presets the timer so that region 0's marker falls at
-      // MARKER_REF
-      if (coarse) begin
-        timer    <= 6'(MARKER_REF + 1);
-        locked   <= 1'b1;
-        frozen   <= 1'b0;
-        awaiting <= 1'b0;
-        step     <= RUN;
-      end else if (release_now) begin
-        timer        <= exact_enable ? 6'(FREEZE_CYCLE + 1) : 6'(MARKER_REF + 1);
+      if (release_now) begin
+        timer        <= 6'(FREEZE_CYCLE + 1);
         locked       <= 1'b1;
         frozen       <= 1'b0;
         pending      <= 1'b0;
@@ -424,13 +362,6 @@ module event_timer
   // ==========================================================================
   // Event count and tag
   // ==========================================================================
-  // Measured frame starts put the events a cycle earlier against the frames
-  // than the markers did, so the tag moves a cycle later to keep the
-  // receivers' arrival count at ARRIVAL_CYCLE
-  logic [5:0] tag_cycle;
-
-  assign tag_cycle = exact_enable ? 6'(TAG_CYCLE + 1) : 6'(TAG_CYCLE);
-
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       started     <= 1'b0;
@@ -444,52 +375,38 @@ module event_timer
         event_count <= event_count + 1'b1;
       end else if (freezing)
         started <= 1'b0;
-      if (started && timer == tag_cycle)
+      if (started && timer == 6'(TAG_CYCLE))
         event_tag <= gray2(event_count + 1'b1);
     end
 
   // ==========================================================================
-  // Arrival window
+  // Retraining
   // ==========================================================================
-  // Retraining is asked for only while the phase stands, not while it moves
-  logic [5:0] distance;
-  logic       in_window, steady;
-
-  // Measured frame starts put the markers one cycle after MARKER_REF. The
-  // event start then moves by up to 6 UI against the phase region's frame,
-  // so the window is one cycle wider on each side.
-  logic [5:0] window_ref, window_cycles;
-
-  assign window_ref    = exact_enable ? 6'(MARKER_REF + 1) : 6'(MARKER_REF);
-  assign window_cycles = exact_enable ? 6'(WINDOW_CYCLES + 1) : 6'(WINDOW_CYCLES);
-  assign distance      = timer >= window_ref ? timer - window_ref : timer + 6'(EVENT_CYCLES) - window_ref;
-  assign in_window     = distance <= window_cycles || distance >= 6'(EVENT_CYCLES) - window_cycles;
-  assign steady    = started && locked && !pending && !publish;
-
+  // A region that reported a start more than 8 UI from the phase time is
+  // retrained in board cycle 7, but only while the phase stands. After a
+  // retake the phase region's next report is awaited, and the phase is then
+  // already moving.
+  logic                    steady;
+  logic [REGIONS-1:0]      unchecked;
   logic [REGIONS-1:0][1:0] retrain_count;
+
+  assign steady = started && locked && !awaiting && !pending && !publish;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      window_ok     <= '0;
+      unchecked     <= '0;
       retrain       <= '0;
       retrain_count <= '0;
     end else begin
-      if (started && timer == '0)
-        window_ok[event_count[0]] <= '0;
-
-      for (int region = 0; region < REGIONS; region++) begin
-        if (steady && marker_seen[region]) begin
-          if (in_window)
-            window_ok[event_count[0]][region] <= 1'b1;
-          else begin
-            retrain[region]       <= 1'b1;
-            retrain_count[region] <= 2'(RETRAIN_CYCLES - 1);
-          end
+      unchecked <= (check_cycle ? '0 : unchecked) | report_seen;
+      for (int region = 0; region < REGIONS; region++)
+        if (check_cycle && steady && unchecked[region] && !close[region]) begin
+          retrain[region]       <= 1'b1;
+          retrain_count[region] <= 2'(RETRAIN_CYCLES - 1);
         end else if (retrain_count[region] != 0)
           retrain_count[region] <= retrain_count[region] - 1'b1;
         else
           retrain[region] <= 1'b0;
-      end
     end
 
 endmodule

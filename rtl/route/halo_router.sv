@@ -12,7 +12,9 @@ module halo_router
   input  logic                                      started,
   input  logic [5:0]                                timer,
   input  logic [1:0]                                event_count,
-  input  logic [1:0][REGIONS-1:0]                   window_ok,
+  input  board_time_t                               phase_time,
+  input  logic                                      board_toggle,
+  input  logic [REGIONS-1:0]                        region_aligned,
 
   input  logic                                      active_bank,
   input  logic [1:0][6:0]                           seed_band,
@@ -185,20 +187,64 @@ module halo_router
   end
 
   // ==========================================================================
+  // Phase time and alignment per event
+  // ==========================================================================
+  // The phase can move between an event's start and its status read, so the
+  // phase time is kept per event parity, as the bank is
+  board_time_t [1:0] phase_of_event;
+
+  always_ff @(posedge clk)
+    if (wrap)
+      phase_of_event[~event_count[0]] <= phase_time;
+
+  // A region counts as aligned only when it stayed aligned through the last
+  // two whole board periods and since. Its entries can then hold no frame
+  // written before it last aligned, whose tag could match by chance.
+  logic [REGIONS-1:0]      aligned_meta, aligned_sync, aligned_held, aligned_steady;
+  logic [REGIONS-1:0][1:0] aligned_history;
+  logic                    toggle_last, period_wrap;
+
+  assign period_wrap = board_toggle != toggle_last;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      aligned_meta    <= '0;
+      aligned_sync    <= '0;
+      aligned_held    <= '0;
+      aligned_history <= '0;
+      toggle_last     <= 1'b0;
+    end else begin
+      aligned_meta <= region_aligned;
+      aligned_sync <= aligned_meta;
+      toggle_last  <= board_toggle;
+      for (int region = 0; region < REGIONS; region++)
+        if (period_wrap) begin
+          aligned_held[region]    <= aligned_sync[region];
+          aligned_history[region] <= {aligned_history[region][0], aligned_held[region]};
+        end else
+          aligned_held[region] <= aligned_held[region] && aligned_sync[region];
+    end
+
+  always_comb
+    for (int region = 0; region < REGIONS; region++)
+      aligned_steady[region] = aligned_held[region] && aligned_sync[region] && &aligned_history[region];
+
+  // ==========================================================================
   // Region status at G
   // ==========================================================================
   logic [1:0]         expected_tag;
   logic               status_parity;
-  logic [REGIONS-1:0] intact, good;
+  logic [REGIONS-1:0] tag_ok, intact, good;
 
   assign status_parity = ~event_count[0];
   assign expected_tag  = gray2(event_count - 1'b1);
 
   always_comb
     for (int region = 0; region < REGIONS; region++) begin
-      intact[region] = status_read[region].tag == expected_tag && status_read[region].crc_ok
-                    && status_read[region].sync_ok && status_read[region].region_ok
-                    && window_ok[status_parity][region];
+      tag_ok[region] = status_read[region].tag == expected_tag && aligned_steady[region];
+      intact[region] = tag_ok[region] && status_read[region].crc_ok && status_read[region].sync_ok
+                    && status_read[region].region_ok
+                    && start_near(status_read[region].start, phase_of_event[status_parity]);
       good[region]   = intact[region] && region_enable[bank_of_event[status_parity]][region];
     end
 
@@ -220,7 +266,7 @@ module halo_router
     status_out_of_region <= good & out_of_region_seen;
     for (int region = 0; region < REGIONS; region++) begin
       status_idle[region]    <= intact[region] && status_read[region].idle;
-      status_aligned[region] <= status_read[region].tag == expected_tag;
+      status_aligned[region] <= tag_ok[region];
     end
   end
 

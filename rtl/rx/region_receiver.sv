@@ -25,6 +25,7 @@ module region_receiver
   input  logic [1:0]                  event_tag,
   input  logic                        engine_retrain,
   output logic                        marker,
+  input  board_time_t                 frame_start,
 
   output logic                        word_write,
   output logic [5:0]                  word_address,
@@ -118,60 +119,11 @@ module region_receiver
 
   assign retrain_request = retrain_sync[1] && !retrain_sync[2];
 
-  // ==========================================================================
-  // Arrival window
-  // ==========================================================================
-  // The engine moves event_tag once per event at a fixed timer value, so a
-  // tag change marks the engine's event phase in this clock. A change 63 link
-  // cycles after the last one confirms the phase. Any other change, as after
-  // an engine reset, restarts the count and suspends the check for an event.
-  logic [1:0] tag_last;
-  logic [5:0] phase_count;
+  // Arrival offset for the marker beat
   logic [2:0] arrival;
-  logic       phase_confirmed, in_window, misaligned, frame_begin;
-  logic       tag_change, phase_wrap;
-
-  assign tag_change = tag_sync != tag_last;
-  assign phase_wrap = phase_count == 6'(LAST_BEAT);
-
-  always_ff @(posedge clk or posedge local_reset)
-    if (local_reset) begin
-      tag_last        <= '0;
-      phase_confirmed <= 1'b0;
-    end else begin
-      tag_last <= tag_sync;
-      if (tag_change)
-        phase_confirmed <= phase_wrap;
-    end
 
   always_ff @(posedge clk)
-    if (local_reset || tag_change || phase_wrap)
-      phase_count <= '0;
-    else
-      phase_count <= phase_count + 1'b1;
-
-  // A(r) is a setting that takes effect when the region next trains, so it
-  // is registered here, and the window test for the next cycle is made from
-  // the count and the offset. The next count less A(r) is the count plus
-  // ~A(r) plus 2 in 7 bits, an adder with a carry-in of zero. A start before
-  // A(r) wraps to 121 or more, and a count that restarts is at 0, so both
-  // fall outside the window.
-  function automatic logic [127:0] window_mask();
-    logic [127:0] mask;
-    mask = '0;
-    for (int start = ARRIVAL_CYCLE - ARRIVAL_WINDOW; start <= ARRIVAL_CYCLE + ARRIVAL_WINDOW; start++)
-      mask[start - 2] = 1'b1;
-    return mask;
-  endfunction
-
-  localparam logic [127:0] WINDOW_MASK = window_mask();
-
-  always_ff @(posedge clk) begin
-    arrival   <= arrival_offset;
-    in_window <= !(local_reset || tag_change || phase_wrap) && WINDOW_MASK[7'(phase_count) + ~7'(arrival_offset)];
-  end
-
-  assign misaligned = frame_begin && phase_confirmed && !in_window;
+    arrival <= arrival_offset;
 
   // ==========================================================================
   // Lane deskew
@@ -213,7 +165,7 @@ module region_receiver
           end
 
         LOCKED:
-          if (frame_error || misaligned || retrain_request || !lanes_ready) begin
+          if (frame_error || retrain_request || !lanes_ready) begin
             lane_retrain <= 1'b1;
             align_state  <= RETRAIN;
           end
@@ -249,9 +201,9 @@ module region_receiver
   // ==========================================================================
   // Frame control
   // ==========================================================================
-  logic       frame_active, frame_end;
+  logic       frame_active, frame_begin, frame_end;
   logic [1:0] frame_tag;
-  logic       sync_ok, lane_ok, end_ok, window_ok;
+  logic       sync_ok, lane_ok, end_ok;
 
   assign frame_begin = aligned && beat == link_count(0);
   assign frame_end   = frame_active && beat == link_count(LAST_BEAT);
@@ -284,9 +236,8 @@ module region_receiver
 
   always_ff @(posedge clk) begin
     if (frame_begin) begin
-      sync_ok   <= beat_sync_ok && starts_ok;
-      lane_ok   <= lane_lost == '0;
-      window_ok <= phase_confirmed && in_window;
+      sync_ok <= beat_sync_ok && starts_ok;
+      lane_ok <= lane_lost == '0;
     end else begin
       sync_ok <= sync_ok && beat_sync_ok && starts_ok;
       lane_ok <= lane_ok && lane_lost == '0;
@@ -440,7 +391,7 @@ module region_receiver
     word_data     = {idle, word};
     status_write  = frame_end && aligned;
     status_parity = frame_tag[1] ^ frame_tag[0];
-    status_data   = '{tag: frame_tag, idle: idle, crc_ok: crc_ok, sync_ok: end_ok && window_ok,
+    status_data   = '{start: frame_start, tag: frame_tag, idle: idle, crc_ok: crc_ok, sync_ok: end_ok,
                       region_ok: region_ok};
   end
 

@@ -65,32 +65,50 @@ package rx_pkg;
   // MARKER_BEAT link cycles after its own view of the event phase.
   localparam int PHASE_REGION   = 0;
   localparam int MARKER_BEAT    = 4;
-  localparam int MARKER_CYCLES  = 3;     // link cycles, longer than one engine cycle
-  localparam int WINDOW_CYCLES  = 2;     // engine cycles either side of MARKER_REF
-  localparam int TAG_CYCLE      = 18;    // next event tag published mid-event
+  localparam int MARKER_CYCLES  = 3;     // link cycles
+  localparam int TAG_CYCLE      = 19;    // next event tag, 28 link cycles before the frame start
   localparam int RETRAIN_CYCLES = 4;     // engine cycles
-  localparam int ARRIVAL_CYCLE  = 28;    // frame start after the tag change
 
-  // The tag change reaches rx_sclk with one link cycle of phase uncertainty,
-  // so the window is the skew window of 2 plus that cycle. The late edge is
-  // measured against the engine, so it still bounds the buffer writes.
-  localparam int ARRIVAL_WINDOW = 3;
+  // --------------------------------------------------------------------------
+  // Board time
+  // --------------------------------------------------------------------------
+  // A board time is a reference period (0 to 17) above the UI in it (0 to
+  // 13). Frame starts are compared modulo the event of 252 UI.
+  localparam int EVENT_PERIODS  = 18;
+  localparam int PERIOD_UI      = 14;
+  localparam int SKEW_WINDOW_UI = 8;     // plus or minus 2 link cycles
 
-  // The arrival window is checked in link cycles in each receiver, so no
-  // region later than the +2 edge is used. PHASE_PRESET then places engine
-  // cycle 0 as early as the late edge allows at every clock phase.
-  localparam int PHASE_PRESET   = 6;
-  localparam int MARKER_REF     = PHASE_PRESET - 1;
+  typedef logic [8:0] board_time_t;
+
+  function automatic logic [4:0] next_period(input logic [4:0] period);
+    return period == 5'(EVENT_PERIODS - 1) ? '0 : period + 1'b1;
+  endfunction
+
+  // Two times at most 8 UI apart lie in the same or adjacent periods. The
+  // period difference runs from -17 to 17, where 17 and -17 are the wrap.
+  function automatic logic start_near(input board_time_t first, input board_time_t second);
+    logic signed [5:0] period_step;
+    logic signed [4:0] difference;
+    period_step = signed'({1'b0, first[8:4]}) - signed'({1'b0, second[8:4]});
+    difference  = signed'({1'b0, first[3:0]}) - signed'({1'b0, second[3:0]});
+    case (period_step)
+      6'sd0:           return difference <= 5'(SKEW_WINDOW_UI) && difference >= -5'(SKEW_WINDOW_UI);
+      6'sd1, -6'sd17:  return difference <= -5'(PERIOD_UI - SKEW_WINDOW_UI);
+      -6'sd1, 6'sd17:  return difference >= 5'(PERIOD_UI - SKEW_WINDOW_UI);
+      default:         return 1'b0;
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // Per-frame status written with the words
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic [1:0] tag;          // Gray event count sampled at the frame start
-    logic       idle;
-    logic       crc_ok;
-    logic       sync_ok;      // sync, no lost lane, lanes in step, arrival in window
-    logic       region_ok;
+    board_time_t start;       // frame start, less 4 A(r) UI
+    logic [1:0]  tag;         // Gray event count sampled at the frame start
+    logic        idle;
+    logic        crc_ok;
+    logic        sync_ok;     // sync, no lost lane, lanes in step
+    logic        region_ok;
   } frame_status_t;
 
   function automatic logic [1:0] gray2(input logic [1:0] count);

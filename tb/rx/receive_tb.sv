@@ -24,7 +24,7 @@ module receive_tb;
   // Arrival offset A(r), skew in link cycles and a fraction of a UI
   int  arrival [REGIONS]  = '{0, 0, 2, 1, 4, 3};
   int  skew [REGIONS]     = '{0, -2, 1, 0, 2, -1};
-  real fraction [REGIONS] = '{0.20, 0.70, 0.45, 0.10, 0.55, 0.90};
+  real fraction [REGIONS] = '{0.55, 0.70, 0.45, 0.10, 0.20, 0.90};
   real lane_extra [REGIONS][INPUT_LANES];
   real drift_amplitude [REGIONS];
 
@@ -244,7 +244,10 @@ module receive_tb;
   logic                                     locked, started;
   logic [5:0]                               timer;
   logic [1:0]                               event_count;
-  logic [1:0][REGIONS-1:0]                  window_ok;
+  logic                                     board_toggle;
+  board_time_t                              phase_time;
+  logic [REGIONS-1:0]                       capture_toggle, capture_valid;
+  board_time_t [REGIONS-1:0]                capture_time;
 
   logic                                     event_start, event_bank, load_valid, good_valid;
   logic [4:0]                               load_index;
@@ -287,6 +290,7 @@ module receive_tb;
       .event_tag       (event_tag),
       .engine_retrain  (engine_retrain[region]),
       .marker          (marker[region]),
+      .frame_start     (capture_time[region]),
       .word_write      (word_write[region]),
       .word_address    (word_address[region]),
       .word_data       (word_data[region]),
@@ -311,17 +315,73 @@ module receive_tb;
     );
   end
 
+  // ==========================================================================
+  // Frame starts
+  // ==========================================================================
+  // The board time is modelled from the engine's board cycle, with the
+  // reference marker held low. Cycle c starts 3 + 7 c UI into the event.
+  // At each marker a region reports the board time of its frame's lane 0,
+  // to the nearest UI and less 4 A(r) UI, as the frame start logic would.
+  // That logic labels bit 0 FRAME_LABEL_UI after it reaches the pin, which
+  // puts the event start 9 UI after T(e) (specification 13).
+  localparam int FRAME_LABEL_UI = 40;
+
+  real board_zero = 0.0;
+
+  always @(negedge engine_clk)
+    board_zero = $realtime - ENGINE_HALF - (3.0 + 7.0 * timer_unit.board_cycle) * UI;
+
+  function automatic board_time_t board_time_of(input int region, input int number);
+    real    start;
+    longint ui;
+    start = T0 + number * FRAME_TIME + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI
+          + lane_extra[region][0];
+    start = start + drift(region, start);
+    ui    = longint'($floor((start - board_zero) / UI + 0.5)) + FRAME_LABEL_UI - 4 * arrival[region];
+    ui    = ((ui % FRAME_UI) + FRAME_UI) % FRAME_UI;
+    return {5'(ui / 14), 4'(ui % 14)};
+  endfunction
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_capture
+    localparam int SIDE = region / 3;
+    logic marker_last, flip;
+
+    always @(posedge sclk[SIDE] or posedge rx_reset[SIDE])
+      if (rx_reset[SIDE]) begin
+        marker_last            <= 1'b0;
+        flip                   <= 1'b0;
+        capture_toggle[region] <= 1'b0;
+        capture_valid[region]  <= 1'b0;
+        capture_time[region]   <= '0;
+      end else begin
+        marker_last <= marker[region];
+        flip        <= marker[region] && !marker_last;
+        if (flip)
+          capture_toggle[region] <= !capture_toggle[region];
+        if (marker[region] && !marker_last) begin
+          capture_valid[region] <= 1'b1;
+          capture_time[region]  <= board_time_of(region, frame_of($realtime));
+        end
+      end
+  end
+
   event_timer timer_unit (
-    .clk         (engine_clk),
-    .reset       (engine_reset),
-    .marker      (marker),
-    .event_tag   (event_tag),
-    .retrain     (engine_retrain),
-    .locked      (locked),
-    .started     (started),
-    .timer       (timer),
-    .event_count (event_count),
-    .window_ok   (window_ok)
+    .clk              (engine_clk),
+    .reset            (engine_reset),
+    .event_tag        (event_tag),
+    .retrain          (engine_retrain),
+    .locked           (locked),
+    .started          (started),
+    .timer            (timer),
+    .event_count      (event_count),
+    .reference_marker (1'b0),
+    .capture_toggle   (capture_toggle),
+    .capture_valid    (capture_valid),
+    .capture_time     (capture_time),
+    .board_toggle     (board_toggle),
+    .event_skip       (),
+    .phase_toggle     (),
+    .phase_time       (phase_time)
   );
 
   halo_router router (
@@ -331,7 +391,9 @@ module receive_tb;
     .started              (started),
     .timer                (timer),
     .event_count          (event_count),
-    .window_ok            (window_ok),
+    .phase_time           (phase_time),
+    .board_toggle         (board_toggle),
+    .region_aligned       (aligned),
     .active_bank          (1'b0),
     .seed_band            ({7'd92, 7'd92}),
     .region_enable        ({6'h3f, 6'h3f}),
@@ -616,7 +678,7 @@ module receive_tb;
     join_any
     disable fork;
     check(aligned == '1, "every region aligned on idle frames");
-    check(started, "event timer started from region 0");
+    check(started, "event timer started from the regions' frame starts");
     if (!(aligned == '1 && started)) finish_run();
 
     // Data from a few frames on, then one fault per region

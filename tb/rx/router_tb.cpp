@@ -28,7 +28,12 @@ constexpr int kEventCycles = 36;
 constexpr int kSlotBits    = 38;
 constexpr int kWriteFirst  = 10;   // timer value of the first word write
 constexpr int kStatusWrite = 34;
-constexpr int kMarkerCycle = 5;    // timer value at which markers are seen (MARKER_REF)
+constexpr int kStatusBits  = 15;
+constexpr int kCaptureCycle = 8;   // timer value of each frame-start capture
+constexpr int kDropFirst   = 12;   // timer values with the aligned level dropped
+constexpr int kDropLast    = 20;
+constexpr int kStartUi     = 47;   // frame start of every region, period 3 UI 5
+constexpr int kEventUi     = 252;
 
 template <std::size_t N>
 uint64_t get_bits(const VlWide<N> &wide, int low, int width) {
@@ -50,6 +55,11 @@ void put_bits(VlWide<N> &wide, int low, int width, uint64_t value) {
     }
 }
 
+void put_bits(uint64_t &word, int low, int width, uint64_t value) {
+    const uint64_t mask = ((uint64_t(1) << width) - 1) << low;
+    word = (word & ~mask) | ((value << low) & mask);
+}
+
 int64_t sign_extend(uint64_t value, int width) {
     uint64_t sign = uint64_t(1) << (width - 1);
     return int64_t((value ^ sign) - sign);
@@ -60,12 +70,19 @@ int gray(int count) { return (count ^ (count >> 1)) & 3; }
 // ============================================================================
 // Events
 // ============================================================================
-enum class Fault { None, Crc, Sync, Region, Stale, NoMarker, LateMarker };
+enum class Fault { None, Crc, Sync, Region, Stale, Unaligned, LateStart };
 
 struct Event {
     l1t::EventRecord record;
     std::array<Fault, l1t::kRegions> fault{};
+    std::array<int, l1t::kRegions> late_ui{};
 };
+
+// Board time of a frame start given in UI
+uint64_t board_time(int ui) {
+    ui = ((ui % kEventUi) + kEventUi) % kEventUi;
+    return uint64_t(ui / 14) << 4 | uint64_t(ui % 14);
+}
 
 struct Bank {
     uint8_t seed_band = 92;
@@ -109,7 +126,7 @@ private:
     // ------------------------------------------------------------------------
     Fault pick_fault() {
         static const Fault kinds[] = {Fault::Crc, Fault::Sync, Fault::Region, Fault::Stale,
-                                      Fault::NoMarker, Fault::LateMarker};
+                                      Fault::Unaligned, Fault::LateStart};
         return kinds[random_() % 6];
     }
 
@@ -168,8 +185,9 @@ private:
         }
     }
 
+    void place_late_starts();
     void drive_writes();
-    void drive_markers();
+    void drive_captures();
     void collect();
     void compare(const Loaded &loaded);
 
@@ -189,6 +207,7 @@ private:
     int slots_compared_ = 0;
     int retrain_expected_ = 0, retrain_seen_ = 0;
     uint8_t retrain_last_ = 0;
+    uint8_t capture_toggle_ = 0;
     bool first_after_reset_ = false;
 };
 
@@ -220,46 +239,80 @@ void Bench::drive_writes() {
     if (timer == kStatusWrite) {
         top_->status_write = 0x3f;
         top_->status_parity = count & 1;
-        uint64_t status = 0;
         for (int region = 0; region < l1t::kRegions; ++region) {
             const Fault fault = event.fault[region];
             int tag = gray(count & 3);
             if (fault == Fault::Stale)
                 tag = gray((count + 2) & 3);
-            uint64_t value = uint64_t(tag) << 4 | uint64_t(event.record.idle[region]) << 3 |
+            uint64_t value = board_time(kStartUi + event.late_ui[region]) << 6 | uint64_t(tag) << 4 |
+                             uint64_t(event.record.idle[region]) << 3 |
                              uint64_t(fault != Fault::Crc) << 2 | uint64_t(fault != Fault::Sync) << 1 |
                              uint64_t(fault != Fault::Region);
-            status |= value << (6 * region);
+            put_bits(top_->status_data, kStatusBits * region, kStatusBits, value);
         }
-        top_->status_data = status;
     }
 }
 
 // ============================================================================
-// Markers, two cycles each
+// Frame starts and aligned levels
 // ============================================================================
-// A marker set before the tick at timer t is seen at t + 2, so markers leave
-// at kMarkerCycle - 2. A late marker leaves four cycles after the others.
-void Bench::drive_markers() {
-    uint8_t marker = 0;
-    if (!top_->locked) {
-        if (first_after_reset_ || cycle_ % kEventCycles == 5 || cycle_ % kEventCycles == 6)
-            marker = 0x3f;
-    } else {
-        const int timer = top_->timer;
-        const int number = base_ + started_count_ - 1;
-        for (int region = 0; region < l1t::kRegions; ++region) {
-            Fault fault = Fault::None;
-            if (started_count_ > 0 && number < int(events_.size()))
-                fault = events_[number].fault[region];
-            if (fault == Fault::NoMarker)
-                continue;
-            const int launch = kMarkerCycle - 2 + (fault == Fault::LateMarker ? 4 : 0);
-            if (timer == launch || timer == launch + 1)
-                marker |= uint8_t(1u << region);
-        }
+// Every region reports the same frame start once per event, a late one for
+// a LateStart fault. Before the timer locks the reports come every 36
+// cycles, and after an engine reset in its first cycle. An Unaligned fault
+// drops the region's aligned level in the period after its event starts,
+// after the status read of that period.
+void Bench::drive_captures() {
+    const int number = base_ + started_count_;
+    const bool planned = top_->locked && number < int(events_.size());
+    const int timer = top_->timer;
+
+    const int last = number - 1;
+    uint8_t aligned = 0x3f;
+    if (top_->locked && started_count_ > 0 && last < int(events_.size()) &&
+        timer >= kDropFirst && timer <= kDropLast)
+        for (int region = 0; region < l1t::kRegions; ++region)
+            if (events_[last].fault[region] == Fault::Unaligned)
+                aligned &= uint8_t(~(1u << region));
+    top_->region_aligned = aligned;
+
+    // Every 50th event a receive-side reset clears the captures, which must
+    // be taken as no report
+    if (planned && number % 50 == 25 && timer == kCaptureCycle + 12) {
+        top_->capture_time = 0;
+        top_->capture_valid = 0;
+        capture_toggle_ ^= 0x3f;
+        top_->capture_toggle = capture_toggle_;
+        return;
     }
-    top_->marker = marker;
+
+    const bool due = top_->locked ? timer == kCaptureCycle
+                                  : first_after_reset_ || cycle_ % kEventCycles == 5;
+    if (!due)
+        return;
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        const int late = planned ? events_[number].late_ui[region] : 0;
+        put_bits(top_->capture_time, 9 * region, 9, board_time(kStartUi + late));
+    }
+    capture_toggle_ ^= 0x3f;
+    top_->capture_toggle = capture_toggle_;
+    top_->capture_valid = 0x3f;
+}
+
+// No region has late starts in two events running, which would move the
+// phase to it
+void Bench::place_late_starts() {
+    for (std::size_t number = 0; number < events_.size(); ++number)
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            Event &event = events_[number];
+            if (event.fault[region] != Fault::LateStart)
+                continue;
+            if (number > 0 && events_[number - 1].fault[region] == Fault::LateStart) {
+                event.fault[region] = Fault::Crc;
+                continue;
+            }
+            const int size = 9 + int(random_() % 12);
+            event.late_ui[region] = random_() % 2 ? size : -size;
+        }
 }
 
 // ============================================================================
@@ -312,10 +365,27 @@ void Bench::compare(const Loaded &loaded) {
     settings.seed_band = bank.seed_band;
     settings.region_enable = bank.region_enable;
 
+    // A dropped aligned level makes its event and the next one unaligned.
+    // The event after those is read within two or three board periods of
+    // the drop, so its alignment is taken from the status record.
+    auto dropped = [&](int number, int region) {
+        return number >= base_ && number < int(events_.size()) &&
+               events_[number].fault[region] == Fault::Unaligned;
+    };
+    std::array<bool, l1t::kRegions> steady{};
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        if (dropped(loaded.number, region) || dropped(loaded.number - 1, region))
+            steady[region] = false;
+        else if (dropped(loaded.number - 2, region))
+            steady[region] = (top_->status_aligned >> region) & 1;
+        else
+            steady[region] = true;
+    }
+
     std::array<bool, l1t::kRegions> intact{}, good{};
     std::array<l1t::RegionWords, l1t::kRegions> used{};
     for (int region = 0; region < l1t::kRegions; ++region) {
-        intact[region] = event.fault[region] == Fault::None;
+        intact[region] = event.fault[region] == Fault::None && steady[region];
         good[region] = intact[region] && (bank.region_enable >> region & 1);
         if (good[region] && !event.record.idle[region])
             used[region] = event.record.words[region];
@@ -326,7 +396,7 @@ void Bench::compare(const Loaded &loaded) {
     for (int region = 0; region < l1t::kRegions; ++region) {
         bad |= uint8_t(!good[region]) << region;
         idle |= uint8_t(intact[region] && event.record.idle[region]) << region;
-        aligned |= uint8_t(event.fault[region] != Fault::Stale) << region;
+        aligned |= uint8_t(event.fault[region] != Fault::Stale && steady[region]) << region;
     }
     std::array<bool, l1t::kRegions> out_of_region{};
     l1t::route(0, used, good, settings, &out_of_region);
@@ -334,9 +404,14 @@ void Bench::compare(const Loaded &loaded) {
     for (int region = 0; region < l1t::kRegions; ++region)
         oor |= uint8_t(out_of_region[region]) << region;
 
-    check(top_->status_bad == bad, name + " bad mask");
-    check(top_->status_idle == idle, name + " idle mask");
-    check(top_->status_aligned == aligned, name + " aligned mask");
+    auto masks = [](int got, int want) {
+        char text[40];
+        std::snprintf(text, sizeof text, " mask %02x, expected %02x", got, want);
+        return std::string(text);
+    };
+    check(top_->status_bad == bad, name + " bad" + masks(top_->status_bad, bad));
+    check(top_->status_idle == idle, name + " idle" + masks(top_->status_idle, idle));
+    check(top_->status_aligned == aligned, name + " aligned" + masks(top_->status_aligned, aligned));
     check(top_->status_out_of_region == oor, name + " out-of-region mask");
     check(top_->status_bank == loaded.bank, name + " bank");
 
@@ -370,8 +445,9 @@ void Bench::compare(const Loaded &loaded) {
             }
         }
     }
+    // The first event's start is captured while the phase is still moving
     for (int region = 0; region < l1t::kRegions; ++region)
-        if (event.fault[region] == Fault::LateMarker)
+        if (event.fault[region] == Fault::LateStart && loaded.number != base_)
             ++retrain_expected_;
     ++events_checked_;
 }
@@ -384,7 +460,10 @@ int Bench::run(int reset_every) {
     top_->active_bank = 0;
     top_->seed_band = uint16_t(banks_[0].seed_band | banks_[1].seed_band << 7);
     top_->region_enable = uint16_t(banks_[0].region_enable | banks_[1].region_enable << 6);
-    top_->marker = 0;
+    place_late_starts();
+    top_->capture_toggle = 0;
+    top_->capture_valid = 0;
+    top_->region_aligned = 0x3f;
     top_->word_write = 0;
     top_->status_write = 0;
     top_->reset = 1;
@@ -408,16 +487,15 @@ int Bench::run(int reset_every) {
             top_->active_bank = !top_->active_bank;
 
         drive_writes();
-        drive_markers();
+        drive_captures();
         first_after_reset_ = false;
         tick();
         collect();
 
-        // Engine reset in mid-traffic, with a marker in the first cycle after
+        // Engine reset in mid-traffic, with a capture in the first cycle after
         if (reset_every > 0 && events_checked_ >= (resets + 1) * reset_every && top_->timer == 27) {
             ++resets;
             top_->reset = 1;
-            top_->marker = 0;
             tick();
             tick();
             top_->reset = 0;
@@ -433,8 +511,8 @@ int Bench::run(int reset_every) {
 
     check(events_checked_ > int(events_.size()) - 3 * (resets + 1), "events reached the status record");
     check(retrain_seen_ >= retrain_expected_ && retrain_seen_ <= retrain_expected_ + resets,
-          "one retrain pulse per late marker");
-    std::printf("events: %d checked, %d slots compared, retrain pulses %d for %d late markers\n",
+          "one retrain pulse per late start");
+    std::printf("events: %d checked, %d slots compared, retrain pulses %d for %d late starts\n",
                 events_checked_, slots_compared_, retrain_seen_, retrain_expected_);
     passed = checks_passed_;
     failed = checks_failed_;

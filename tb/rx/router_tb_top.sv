@@ -8,13 +8,16 @@ module router_tb_top
   input  logic                                     clk,
   input  logic                                     reset,
 
-  input  logic [REGIONS-1:0]                       marker,
+  input  logic [REGIONS-1:0]                       capture_toggle,
+  input  logic [REGIONS-1:0]                       capture_valid,
+  input  logic [REGIONS*9-1:0]                     capture_time,
+  input  logic [REGIONS-1:0]                       region_aligned,
   input  logic [REGIONS-1:0]                       word_write,
   input  logic [5:0]                               word_address,
   input  logic [REGIONS-1:0][BUFFER_WORD_BITS-1:0] word_data,
   input  logic [REGIONS-1:0]                       status_write,
   input  logic                                     status_parity,
-  input  logic [REGIONS-1:0][5:0]                  status_data,
+  input  logic [REGIONS-1:0][14:0]                 status_data,
 
   input  logic                                     active_bank,
   input  logic [1:0][6:0]                          seed_band,
@@ -42,7 +45,8 @@ module router_tb_top
   output logic [REGIONS-1:0]                       status_aligned
 );
 
-  logic [1:0][REGIONS-1:0]                  window_ok;
+  logic                                     board_toggle;
+  board_time_t                              phase_time;
   logic [5:0]                               read_address;
   logic [REGIONS-1:0][BUFFER_WORD_BITS-1:0] read_data;
   logic                                     status_read_parity;
@@ -70,17 +74,24 @@ module router_tb_top
     );
   end
 
+  // The reference marker is held low, so the board cycle runs from reset
   event_timer timer_unit (
-    .clk         (clk),
-    .reset       (reset),
-    .marker      (marker),
-    .event_tag   (event_tag),
-    .retrain     (retrain),
-    .locked      (locked),
-    .started     (started),
-    .timer       (timer),
-    .event_count (event_count),
-    .window_ok   (window_ok)
+    .clk              (clk),
+    .reset            (reset),
+    .event_tag        (event_tag),
+    .retrain          (retrain),
+    .locked           (locked),
+    .started          (started),
+    .timer            (timer),
+    .event_count      (event_count),
+    .reference_marker (1'b0),
+    .capture_toggle   (capture_toggle),
+    .capture_valid    (capture_valid),
+    .capture_time     (capture_time),
+    .board_toggle     (board_toggle),
+    .event_skip       (),
+    .phase_toggle     (),
+    .phase_time       (phase_time)
   );
 
   halo_router router (
@@ -90,7 +101,9 @@ module router_tb_top
     .started              (started),
     .timer                (timer),
     .event_count          (event_count),
-    .window_ok            (window_ok),
+    .phase_time           (phase_time),
+    .board_toggle         (board_toggle),
+    .region_aligned       (region_aligned),
     .active_bank          (active_bank),
     .seed_band            (seed_band),
     .region_enable        (region_enable),

@@ -100,65 +100,61 @@ here too.
    order of a distributed RAM write and the fabric routing, and have no routed
    bound yet.
 4. The event phase follows the largest group of agreeing regions (DR14), but
-   which region reports first within a group depends on the order in which
-   the regions align, and the halo router takes its aligned flags from tags
-   that can be one event old. The lane-0 sync search of each receive side
-   repeats the search of the region receivers (about 60 LUT4).
+   which region of a group gives it depends on the order in which the regions
+   align. The frame start logic of each region (about 100 LUT sites)
+   repeats the lane-0 sync search of its receiver.
 5. The requirements ask for up to six jets per engine. With six iterations the
    matching target cannot be met (97.08 %), so each engine runs eight on a
    6-cycle loop (specification 7.2). The arithmetic is in the matching record.
 6. The 12 jets sent match 98.94 % of the reference jets, below 99 %. The
    target is met on the jets kept by the stitcher (99.33 %). Jets ranked just
    below twelfth, and energy counted in two jets near a border, make the gap.
-7. The arrival window is checked against the engine's phase with one link
-   cycle of crossing uncertainty, so it accepts plus or minus 3 link cycles at
-   some clock phases where the specification gives 2.
-8. Not built: the host's targets in the datapath domains (settings shadow
+7. Not built: the host's targets in the datapath domains (settings shadow
    banks and commit, DR7 and DR13; STATUS, RETRAIN, counters, correction
    table), the spy and playback buffers (DR10), the reference-loss detector
    and fallback control, PHY management (MDIO), and the wide-cone collection.
    The host answers only BOARD_ID and VERSION, and ADDRESS elsewhere. Their
    rules are in the specification and the interface document and their tests
    in doc/test_plan.rst.
-9. The host runs at 1000 Mb/s only. A host program that restarts without its
+8. The host runs at 1000 Mb/s only. A host program that restarts without its
    last identifier gets no response or another request's stored response,
    and an eth_tx reset clears the last identifier (interface 4.6).
-10. Each axis unit takes 1,068 LUT sites against the estimate of 400. The
-    E and F normalization shifters are about 360 LUT4 and the S zero count
-    and mantissa about 160.
-11. nextpnr 0.11.1 reports no hold figures, and the routed bound of each clock
+9. Each axis unit takes 1,068 LUT sites against the estimate of 400. The
+   E and F normalization shifters are about 360 LUT4 and the S zero count
+   and mantissa about 160.
+10. nextpnr 0.11.1 reports no hold figures, and the routed bound of each clock
     crossing is not yet filled in.
-12. The ECLKBRIDGECS model never completes a switch away from a stopped clock.
+11. The ECLKBRIDGECS model never completes a switch away from a stopped clock.
     If the reference PLL output stops on a loss of reference, the fallback may
     hang the same way on the device. This is unchecked.
-13. tx[7] sits in bank 2, not bank 3, because nextpnr gives each bank its
+12. tx[7] sits in bank 2, not bank 3, because nextpnr gives each bank its
     lowest free edge clock and bank 3's transmit clock could not reach it.
-14. The Icarus run reads a Yosys-rewritten netlist of the RTL, which is more
+13. The Icarus run reads a Yosys-rewritten netlist of the RTL, which is more
     pessimistic about unknown values than the RTL.
-15. Repeated code remains where the duplicates scan finds it: the two Murphi
+14. Repeated code remains where the duplicates scan finds it: the two Murphi
     models repeat their type declarations, because rumur reads one file per
     model, and the host transmitter spells out its frame byte positions case
     by case. The scan also pairs short blocks of the same shape across the
     RTL (port lists, two-stage synchronizers, the group and index decodes of
     the axis unit), none of them an exact copy.
-16. Release items not yet run: place and route at four seeds with every clock
+15. Release items not yet run: place and route at four seeds with every clock
     met, the long simulations with coverage, the netlist smoke test and the
     bitstream.
-17. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
+16. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
     the pass path from the multiplier operands through the 85-bit lane adder
     into its distributed RAM.
-18. In the board testbench every region trains in 1.23 ms with the whole
+17. In the board testbench every region trains in 1.23 ms with the whole
     delay range scanned. The event-phase reports are kept 1.84 to 3.69 ms,
     so a region that retrains still counts for the phase, but the training
     time on the device is not measured.
-19. Between events each axis unit reads the S of its engine's held jet 0,
+18. Between events each axis unit reads the S of its engine's held jet 0,
     which is unknown in four-state simulation until the first event. The
     records it then forms are not marked valid and not read, and the Icarus
     run passes, but its non-valid record data can be unknown.
-20. The back end's central logic takes the strobes of region 2 for all six
+19. The back end's central logic takes the strobes of region 2 for all six
     regions, which holds because every engine raises them in the same cycle.
     A simulation-only check in back_end stops the run when they differ.
-21. The transmit side's beat register takes a copy of the first beat of
+20. The transmit side's beat register takes a copy of the first beat of
     jet 0 one link cycle before it is sent, which can fall in the engine's
     write of that word. The copy is never sent, because that beat goes to the
     lanes straight from the output buffer, but the register can go metastable.
