@@ -122,7 +122,8 @@ any domain. The lock outputs are raw PLL signals and must be synchronized by
 their users. Each output lane keeps the last 3 bits of the word before, so
 that a shift of s UI sends the last s bits of the previous word ahead of the
 first 4 - s bits of the current one. The two registers of the shift add 2
-tx_sclk cycles ahead of the ODDRX2F.
+tx_sclk cycles ahead of the ODDRX2F. tx_shift changes only on the edge that
+puts beat 0 of a frame on tx_data, so every frame leaves with one shift.
 
 2 Pins and Banks
 ================
@@ -384,11 +385,12 @@ C15  osc         tx_sclk       select (eclk_start) into      clock         none 
                                ECLKBRIDGECS SEL              control                                                          divider and the gearboxes are held in
                                                                                                                               reset until step RELEASE.
 C16  engine      rx_sclk[s]    event_tag (event_timer) into  Gray pointer  none         core.g_region[*].receiver.tag_meta*   Two-bit Gray count of the events, one bit   not yet routed
-                               tag_meta (region_receiver)                                                                     changing every 36 engine cycles (450 ns).
-                                                                                                                              Two stages. Each frame takes it at its
-                                                                                                                              start, 28 link cycles after a change, so a
-                                                                                                                              link cycle of phase uncertainty never
-                                                                                                                              changes the tag taken.
+                               tag_meta (region_receiver)                                                                     changing 36 engine cycles (450 ns) or more
+                                                                                                                              after the last change. Two stages. A frame
+                                                                                                                              in its window takes it at its start, about
+                                                                                                                              28 link cycles after a change, so a link
+                                                                                                                              cycle of phase uncertainty never changes
+                                                                                                                              the tag taken.
 C17  engine      rx_sclk[s]    retrain (event_timer) into    two-flop      none         core.g_region[*].receiver.retrain*    Held for 4 engine cycles (50 ns, 7 link     not yet routed
                                retrain_sync                  synchronizer                                                     cycles). The request is the rising edge
                                (region_receiver)                                                                              between the second and third stages.
@@ -410,7 +412,8 @@ C21  engine      tx_sclk       board_toggle (event_timer)    toggle        none 
 C22  engine      tx_sclk       event_number (l1t_core) into  quasi-static  none         core.frames.number_meta*              Changes once per event period. Two stages.  not yet routed
                                number_meta (frame_timer)                                                                      A frame start takes it more than 50 ns
                                                                                                                               after it changes and more than 350 ns
-                                                                                                                              before the next change.
+                                                                                                                              before the next change, or more than 100
+                                                                                                                              ns before it at a phase change.
 C23  engine      tx_sclk       words (output_buffer,         elastic       allowed      core.framer.jet_sent*                 Jet j is written at the end of engine       not yet routed
                                DPR16X4) read by              buffer                     g_tx[*].lane_io.*                     cycle D + 11 + j (specification section
                                output_framer into                                       core.framer.jet_ahead*                7.6). The first beat of jet 0 is sampled

@@ -234,13 +234,26 @@ cycle 7.
 
 A phase is used only once the frame start of its region has been measured to
 the UI (section 4.3). To change it, the engine lets the last event on the old
-phase start, stops its timer after that event's last reads and holds it. The
-timer is released so that the first event on the new phase starts at least 90
-engine cycles after the last one on the old phase, when that event has left
-the loop. The event periods in between start no event. Their event numbers
-are still counted, the transmit side sends idle frames in their place, one or
-two of them, and it moves its frames to the new phase after the last frame on
-the old one.
+phase start and runs its timer on into the next event period without starting
+an event. The event count that selects a half of the elastic buffer advances
+at that period end as at any other, so the late reads and the status of the
+last event are taken from its own half. The timer is then held at cycle 7 and
+released so that the first event on the new phase starts 108 to 143 engine
+cycles after the last one on the old phase. The event tag changes at its
+timer value in every period of the released timer, the first one included.
+An event stays in the region engines until cycle D = 107 (section 13), and
+their loop schedule restarts at every event start, so an event may start off
+the 36-cycle cadence only while no event is in the engines.
+
+The board event number (section 11.2) steps at the old cadence in the three
+periods after the last event on the old phase. The first event on the new
+phase steps it once more only when it starts 126 engine cycles or more after
+that event, so that the number follows the input periods. The input frames of
+two event periods are not processed when the new phase starts 108 to 125
+cycles after the old one, and those of three periods when it starts 126 or
+more cycles after it, as it does whenever the event start moves earlier by an
+engine cycle or more. The output frames of a phase change are given in
+section 11.6.
 
 4.3 Latency
 -----------
@@ -785,9 +798,20 @@ Bits       Field             Meaning
 
 An idle output frame has the idle bit set, zero words and a correct CRC. The
 board sends idle frames after a reset until the first event has passed the
-whole pipeline, for two event periods after a phase change, and while the
-reference is lost. Output pairs 4 to 7 are reserved for the wide-cone
-collection and send idle frames, with the same event number, until it is built.
+whole pipeline, and while the reference is lost. Output pairs 4 to 7 are
+reserved for the wide-cone collection and send idle frames, with the same
+event number, until it is built.
+
+At a phase change (section 4.2) the frame of the last event on the old phase
+is sent complete, and no later frame starts on the old phase. Frames on the
+new phase start in the first slot that begins after the last bit of that
+frame. One or two idle frames, numbered just below the first event on the
+new phase, come ahead of its frame.
+
+Every output lane is held low between frames. A frame follows the one before
+it without a gap only when both have the same UI shift (section 4.3), because
+another shift would cut or repeat the last UIs of the frame before. Such a
+frame waits for its next slot instead.
 
 12 Wide-Cone Collection
 =======================

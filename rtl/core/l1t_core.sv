@@ -186,7 +186,7 @@ module l1t_core
   // 17 and UI 0 to 13) from its own PLL's marker and the engine's board
   // toggle, as the frame timer does for tx_sclk. Every region of the side
   // takes its frame start from these labels.
-  logic       board_toggle, phase_toggle, event_skip;
+  logic       board_toggle, phase_toggle, number_step;
   logic [8:0] phase_time;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
@@ -222,7 +222,7 @@ module l1t_core
     .capture_valid    (capture_valid),
     .capture_time     (capture_time),
     .board_toggle     (board_toggle),
-    .event_skip       (event_skip),
+    .number_step      (number_step),
     .phase_toggle     (phase_toggle),
     .phase_time       (phase_time)
   );
@@ -284,7 +284,7 @@ module l1t_core
   always_ff @(posedge engine_clk or posedge engine_reset)
     if (engine_reset)
       event_number <= '0;
-    else if (event_start || event_skip)
+    else if (number_step)
       event_number <= event_number + 1'b1;
 
   // ==========================================================================

@@ -40,6 +40,11 @@ module region_engine
   localparam int PASS_START_CYCLE = LAST_SEED_CYCLE - 1;
   localparam int DONE_CYCLE       = PASS_START_CYCLE + 1 + PASS_ROWS + 3 + PASS_LANES;
 
+  // The event timer spaces a phase change by the same figure
+  if (DONE_CYCLE != ENGINE_DONE_CYCLE) begin : g_done_check
+    $error("region_engine: DONE_CYCLE %0d differs from ENGINE_DONE_CYCLE", DONE_CYCLE);
+  end
+
   localparam logic [9:0] R2_LIMIT   = 10'(R2_NARROW_MAX);
   localparam logic [7:0] LEFT_LIMIT = 8'd76;     // u < 304
   localparam int         BUSES      = 4;
@@ -901,6 +906,8 @@ module region_engine
   // verilator coverage_off
 
   // Event period
+  // A start off the cadence is allowed only into an empty engine, because
+  // the loop phase and the sixth restart with it.
   logic [5:0] since_start;
   logic       started;
 
@@ -908,9 +915,9 @@ module region_engine
     if (reset) begin
       started <= 1'b0;
     end else if (event_start) begin
-      assert (!started || since_start == 6'd0)
-        else $error("event period: event_start came %0d cycles into a %0d-cycle period",
-                    since_start, EVENT_CYCLES);
+      assert (!started || since_start == 6'd0 || active == '0)
+        else $error("event period: event_start came %0d cycles into a %0d-cycle period with context mask %b active",
+                    since_start, EVENT_CYCLES, active);
       started     <= 1'b1;
       since_start <= 6'd1;
     end else begin

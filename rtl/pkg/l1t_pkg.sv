@@ -24,6 +24,7 @@ package l1t_pkg;
   localparam int LOOP_PERIOD      = 6;
   localparam int ITERATIONS       = 8;
   localparam int GOOD_CYCLE       = 43;    // region-good flags reach the engines
+  localparam int ENGINE_DONE_CYCLE = 107;  // last cycle of an event in the engines
 
   // Engine cycle at which word i reaches the engines (specification 7.6)
   function automatic int load_cycle(input int index);

@@ -21,7 +21,7 @@ module event_timer
   input  logic [REGIONS-1:0]           capture_valid,
   input  board_time_t [REGIONS-1:0]    capture_time,
   output logic                         board_toggle,
-  output logic                         event_skip,
+  output logic                         number_step,
   output logic                         phase_toggle,
   output board_time_t                  phase_time
 );
@@ -30,7 +30,19 @@ module event_timer
   localparam int RETAKE_PERIODS = 4;
   localparam int MEMORY_BITS    = 12;      // a report is kept 4,096 to 8,192 periods
   localparam int FREEZE_CYCLE   = 7;       // no read, status or tag falls here
-  localparam int LOOP_CLEAR     = 59;      // start to release, so 88 cycles between starts
+
+  // The timer is released no earlier than LOOP_CLEAR cycles after the last
+  // event start, so that the next start finds the region engines empty
+  localparam int LOOP_CLEAR     = ENGINE_DONE_CYCLE + 1 - (EVENT_CYCLES - FREEZE_CYCLE);
+
+  // Phase move, in cycles after the last event start on the old phase. The
+  // first event on the new phase steps the board event number only if it
+  // starts ROUND_STEP or later. The frame of the last event begins 115 to
+  // 119 cycles after its start and the next slot 36 cycles later, and the
+  // frame timer takes a move within 4 cycles, so the transmit side is moved
+  // from MOVE_CYCLE on.
+  localparam int ROUND_STEP     = 3 * EVENT_CYCLES + EVENT_CYCLES / 2;
+  localparam int MOVE_CYCLE     = 120;
 
   // Event start against the captured frame start: START_PERIODS whole
   // reference periods, then the first engine edge at or after START_FINE
@@ -228,7 +240,7 @@ module event_timer
   endfunction
 
   step_t       step;
-  logic        awaiting, pending, stopping, frozen, publish, publish_wait, moving;
+  logic        awaiting, pending, stopping, frozen, publish, move_late, moving;
   logic [4:0]  take_count;
   logic [2:0]  retake_count;
   logic [5:0]  release_cycle;
@@ -264,10 +276,10 @@ module event_timer
       pending         <= 1'b0;
       stopping        <= 1'b0;
       moving          <= 1'b0;
-      event_skip      <= 1'b0;
+      number_step     <= 1'b0;
       frozen          <= 1'b1;
       publish         <= 1'b0;
-      publish_wait    <= 1'b0;
+      move_late       <= 1'b0;
       candidate_valid <= 1'b0;
       locked          <= 1'b0;
       timer           <= 6'(FREEZE_CYCLE);
@@ -316,14 +328,18 @@ module event_timer
         step          <= RUN;
       end
 
-      // Timer. Event periods that start no event while the phase moves are
-      // still counted, so that the board event number keeps one per period.
+      // Timer. The board event number steps once per event period. While
+      // the phase moves it keeps the old cadence for three periods, and the
+      // first event on the new phase adds a step only when it starts half a
+      // period or more after the third, so that the number follows the input
+      // periods. No step falls near the number samples of the transmit side.
       if (stopping)
         moving <= 1'b1;
       else if (wrap)
         moving <= 1'b0;
-      event_skip <= moving && !wrap &&
-                    (since_wrap == 7'd35 || since_wrap == 7'd71 || since_wrap == 7'd107);
+      number_step <= moving ? since_wrap == 7'(EVENT_CYCLES - 1) || since_wrap == 7'(2 * EVENT_CYCLES - 1) ||
+                              since_wrap == 7'(3 * EVENT_CYCLES - 1) || wrap && since_wrap >= 7'(ROUND_STEP - 1)
+                            : wrap;
 
       if (wrap)
         since_wrap <= '0;
@@ -340,7 +356,6 @@ module event_timer
         frozen       <= 1'b0;
         pending      <= 1'b0;
         publish      <= 1'b1;
-        publish_wait <= moving;
         phase_time   <= next_time;
       end else if (!frozen) begin
         timer <= timer == 6'(EVENT_CYCLES - 1) ? '0 : timer + 1'b1;
@@ -348,20 +363,34 @@ module event_timer
           frozen <= 1'b1;
       end
 
-      // The transmit side moves one period after the first event on the new
-      // phase, when the last frame on the old phase has started
+      // The transmit side moves with the first event on the new phase, 28
+      // cycles after phase_time was written, or at MOVE_CYCLE if that is
+      // later. Sooner would lose the last frame on the old phase, and later
+      // would start one more frame there.
       if (publish && wrap) begin
-        publish_wait <= 1'b0;
-        if (!publish_wait) begin
-          publish      <= 1'b0;
-          phase_toggle <= !phase_toggle;
-        end
+        publish   <= 1'b0;
+        move_late <= moving && since_wrap < 7'(MOVE_CYCLE - 1);
+      end
+
+      if (publish && wrap && !(moving && since_wrap < 7'(MOVE_CYCLE - 1)) ||
+          move_late && timer == 6'(MOVE_CYCLE - 3 * EVENT_CYCLES - 1)) begin
+        move_late    <= 1'b0;
+        phase_toggle <= !phase_toggle;
       end
     end
 
   // ==========================================================================
   // Event count and tag
   // ==========================================================================
+  // The count moves at every period end that the timer runs through, also
+  // the one after the last event before a hold, whose late reads take the
+  // parity from it. The tag moves in every period of a locked timer, also
+  // the one that ends in the first event after a hold, so that this event
+  // finds its frame under the count it starts with.
+  logic period_end;
+
+  assign period_end = !frozen && timer == 6'(EVENT_CYCLES - 1);
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       started     <= 1'b0;
@@ -370,12 +399,13 @@ module event_timer
     end else begin
       // Held timers end the last event's reads, so the first event after
       // them has no previous event to read for
-      if (wrap) begin
-        started     <= 1'b1;
-        event_count <= event_count + 1'b1;
-      end else if (freezing)
+      if (wrap)
+        started <= 1'b1;
+      else if (freezing)
         started <= 1'b0;
-      if (started && timer == 6'(TAG_CYCLE))
+      if (period_end)
+        event_count <= event_count + 1'b1;
+      if (locked && timer == 6'(TAG_CYCLE))
         event_tag <= gray2(event_count + 1'b1);
     end
 

@@ -84,9 +84,12 @@ module halo_router
   // ==========================================================================
   // Event start and bank
   // ==========================================================================
-  logic wrap;
+  // The timer also runs through the period end after the last event before
+  // a hold, without a start, and the late reads of that event follow it
+  logic period_end, wrap;
 
-  assign wrap = locked && timer == 6'(EVENT_CYCLES - 1);
+  assign period_end = timer == 6'(EVENT_CYCLES - 1);
+  assign wrap       = locked && period_end;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -99,8 +102,9 @@ module halo_router
       if (wrap) begin
         event_bank                      <= active_bank;
         bank_of_event[~event_count[0]]  <= active_bank;
-        previous_started                <= started;
       end
+      if (period_end)
+        previous_started <= started;
     end
 
   // ==========================================================================

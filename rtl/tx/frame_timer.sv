@@ -113,8 +113,8 @@ module frame_timer
   // The frame starts on the edge whose label lies 0 to 3 UI before the
   // target, and the lanes delay the frame by the rest. A start that falls
   // inside a running frame, as after a phase change, waits for the next.
-  logic       same_period, next_period, hit;
-  logic [1:0] distance;
+  logic       same_period, next_period, hit, adjacent, fits, begin_frame;
+  logic [1:0] distance, start_shift;
   logic [5:0] count;
 
   assign same_period = period == target_period && fine >= target_low && fine <= target_fine;
@@ -122,21 +122,33 @@ module frame_timer
   assign distance    = target_fine[1:0] - fine[1:0] + (same_period ? 2'd0 : 2'd2);
   assign hit         = phase_known && label_valid && (same_period || next_period);
 
+  // A frame may follow the one before without an idle cycle only at the
+  // same shift. Another shift would cut the last UIs of the frame before or
+  // send them twice, so such a start waits for the next slot.
+  assign fits        = !adjacent || distance == shift;
+  assign begin_frame = count == '1 && (!phase_known || hit && fits);
+
   // Frames run from the end of reset, so idle frames go out before the
-  // phase is known
+  // phase is known. The shift moves on the edge that puts beat 0 on the
+  // lanes, one cycle after frame_start.
   always_ff @(posedge tx_clk or posedge tx_reset)
     if (tx_reset) begin
       count       <= '1;
+      adjacent    <= 1'b0;
       frame_start <= 1'b0;
+      start_shift <= '0;
       shift       <= '0;
     end else begin
-      frame_start <= count == '1 && (!phase_known || hit);
-      if (count == '1 && (!phase_known || hit)) begin
+      frame_start <= begin_frame;
+      adjacent    <= count == 6'(EVENT_LINK_CYCLES - 1);
+      if (begin_frame) begin
         count <= 6'd1;
         if (hit)
-          shift <= distance;
+          start_shift <= distance;
       end else if (count != '1)
         count <= count == 6'(EVENT_LINK_CYCLES - 1) && !phase_known ? '1 : count + 1'b1;
+      if (frame_start)
+        shift <= start_shift;
     end
 
   // ==========================================================================
@@ -166,7 +178,7 @@ module frame_timer
       frame_number <= '0;
       idle_request <= 1'b1;
       first_frames <= '0;
-    end else if (count == '1 && (!phase_known || hit)) begin
+    end else if (begin_frame) begin
       number_last  <= number_sync;
       frame_number <= number_sync - 8'(NUMBER_LEAD);
       idle_request <= !(phase_known && advanced && first_frames == 2'd3);

@@ -379,7 +379,7 @@ module receive_tb;
     .capture_valid    (capture_valid),
     .capture_time     (capture_time),
     .board_toggle     (board_toggle),
-    .event_skip       (),
+    .number_step      (),
     .phase_toggle     (),
     .phase_time       (phase_time)
   );

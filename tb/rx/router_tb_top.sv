@@ -89,7 +89,7 @@ module router_tb_top
     .capture_valid    (capture_valid),
     .capture_time     (capture_time),
     .board_toggle     (board_toggle),
-    .event_skip       (),
+    .number_step      (),
     .phase_toggle     (),
     .phase_time       (phase_time)
   );

@@ -159,3 +159,12 @@ here too.
     write of that word. The copy is never sent, because that beat goes to the
     lanes straight from the output buffer, but the register can go metastable.
     The transmit harness reaches 185.1 MHz on one seed of three against 187.
+22. A change of the event phase leaves the input frames of two event periods
+    unprocessed, and of three when the event start moves earlier by an engine
+    cycle or more, because an event may start off the 36-cycle cadence only
+    into empty region engines (specification 4.2). The board testbench fails
+    a change of the phase region that costs more than two periods without a
+    data frame, as every move away from a late mistimed region does
+    (--mistimed 0:8 with --first-region 0:400). Its runs with --first-region
+    0:40 take the phase once, after every region has aligned, so they do not
+    move it.
