@@ -262,7 +262,10 @@ The first output bit of event e (output frame bit 0, on output lane 0) leaves
 the board exactly 210 link cycles after T(e), which is 840 UI or 1.5 µs. This
 holds at every occupancy, after every reset and after every loss and return
 of the reference. T(e) is the start of frame bit 0 on lane 0 of the phase
-region, as its receiver samples it, less 4 A(r) UI.
+region, as its receiver samples it, less 4 A(r) UI. The first output bit
+therefore leaves 840 to 841 UI after frame bit 0 reaches the pin, by a
+fraction that the lane's sampling phase sets and that is the same for every
+event.
 
 Each link-cycle clock (rx_sclk of each side and tx_sclk) is divided by a
 CLKDIVF from a 280 MHz edge clock whose edges meet the reference. A divider
@@ -793,14 +796,17 @@ Bits       Field             Meaning
 16 to 0    reserved          zero
 =========  ================  =================================================
 
+A bad region's idle and out-of-region bits are zero.
+
 11.6 Idle frames and reserved pairs
 -----------------------------------
 
 An idle output frame has the idle bit set, zero words and a correct CRC. The
 board sends idle frames after a reset until the first event has passed the
-whole pipeline, and while the reference is lost. Output pairs 4 to 7 are
-reserved for the wide-cone collection and send idle frames, with the same
-event number, until it is built.
+whole pipeline, and while the reference is lost. Their event number is free
+and may repeat. Output pairs 4 to 7 are reserved for the wide-cone collection
+and send idle frames, with the same event number and in step with the jet
+lanes, each frame starting at the same UI, until it is built.
 
 At a phase change (section 4.2) the frame of the last event on the old phase
 is sent complete, and no later frame starts on the old phase. Frames on the

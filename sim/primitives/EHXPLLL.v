@@ -129,6 +129,7 @@ module EHXPLLL #(
     reg        running;
     integer    epoch;
     reg  [3:0] late_mask;
+    reg        lock_held;
 
     real       last_edge;
     real       reference_period;
@@ -156,6 +157,7 @@ module EHXPLLL #(
         if ($value$plusargs("ehxplll_late=%h", late_mask))
             $display("%m: dividers %b start one VCO cycle late", late_mask | LATE_START);
         late_mask = late_mask | LATE_START;
+        lock_held = 1'b0;
 
         locked           = 1'b0;
         running          = 1'b0;
@@ -275,6 +277,53 @@ module EHXPLLL #(
     // verilator lint_on BLKSEQ
 
     // ------------------------------------------------------------------------
+    // Forced lock loss
+    // ------------------------------------------------------------------------
+    // +ehxplll_unlock=NAME:FROM:LENGTH holds LOCK low from FROM for LENGTH
+    // microseconds in the instance whose name ends in NAME. The outputs keep
+    // running, so only the logic that watches LOCK sees the loss.
+    initial begin : forced_unlock
+        string  argument;
+        string  instance_name;
+        string  name;
+        string  field;
+        integer first;
+        integer second;
+        real    from_us;
+        real    length_us;
+        if ($value$plusargs("ehxplll_unlock=%s", argument)) begin
+            first  = -1;
+            second = -1;
+            for (int i = 0; i < argument.len(); i++)
+                if (argument[i] == 8'h3A) begin
+                    if (first < 0)
+                        first = i;
+                    else if (second < 0)
+                        second = i;
+                end
+            if (first <= 0 || second <= first + 1)
+                $fatal(1, "%m: +ehxplll_unlock=%0s is not NAME:FROM:LENGTH", argument);
+            name          = argument.substr(0, first - 1);
+            field         = argument.substr(first + 1, second - 1);
+            from_us       = field.atoreal();
+            field         = argument.substr(second + 1, argument.len() - 1);
+            length_us     = field.atoreal();
+            // %m names this block, one level below the instance
+            instance_name = $sformatf("%m");
+            name          = $sformatf(".%0s.forced_unlock", name);
+            field         = instance_name.substr(instance_name.len() - name.len(),
+                                                 instance_name.len() - 1);
+            if (instance_name.len() > name.len() && field == name) begin
+                $display("%m: LOCK held low from %0.3f us for %0.3f us", from_us, length_us);
+                #(from_us * 1000.0);
+                lock_held = 1'b1;
+                #(length_us * 1000.0);
+                lock_held = 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Output dividers
     // ------------------------------------------------------------------------
 
@@ -315,8 +364,8 @@ module EHXPLLL #(
     assign CLKOS2   = output_divider[2].clock;
     assign CLKOS3   = output_divider[3].clock;
     assign CLKINTFB = output_divider[FEEDBACK_INDEX].clock;
-    assign LOCK     = locked;
-    assign INTLOCK  = locked;
+    assign LOCK     = locked && !lock_held;
+    assign INTLOCK  = locked && !lock_held;
     assign REFCLK   = CLKI;
 
 endmodule

@@ -18,19 +18,20 @@ namespace toptb {
 // ============================================================================
 // Event period plan
 // ============================================================================
-enum class Fault : uint8_t { none, crc_error, lost_lane };
+enum class Fault : uint8_t { none, crc_error, lost_lane, lane_move };
 
 struct SlotPlan {
     int64_t number = 0;
     std::array<l1t::InputFrame, l1t::kRegions> frames{};   // as sent on the wire
     std::bitset<kInputLanes> stuck;                          // lane held low
+    std::bitset<kInputLanes> late;                           // lane one UI late
     std::array<Fault, l1t::kRegions> fault{};                // bad on purpose
     int event = -1;                                          // -1 for idle frames
     bool random = false;
 };
 
 struct LaneSetup {
-    std::array<int, l1t::kRegions> offset_cycles{};
+    std::array<int, l1t::kRegions> offset_ui{};
     std::array<Time, kInputLanes> skew{};
     std::bitset<kInputLanes> drifting;
     Time drift_step  = 2;
@@ -79,7 +80,7 @@ public:
     // Time at the pin of bit j of a lane's frame in a given period
     Time bit_time(int lane, int64_t slot, int j) const {
         const int region = lane / kRegionLanes;
-        return start_ + slot * kFramePs + ui_time(4 * setup_.offset_cycles[region] + j) +
+        return start_ + slot * kFramePs + ui_time(setup_.offset_ui[region] + j) +
                setup_.skew[lane] + drift(lane, slot);
     }
 
@@ -109,12 +110,13 @@ private:
         const SlotPlan &plan = source_(lane.slot);
         const int region_lane = lane.index % kRegionLanes;
         const bool stuck = plan.stuck[lane.index];
+        const int late = plan.late[lane.index] ? 1 : 0;
         for (; lane.bit < kFrameUi; ++lane.bit) {
             const bool value = !stuck &&
                 lane_bit(plan.frames[lane.index / kRegionLanes], region_lane, lane.bit);
             if (value != lane.level) {
                 lane.next_level = value;
-                pending_.push({bit_time(lane.index, lane.slot, lane.bit), lane.index});
+                pending_.push({bit_time(lane.index, lane.slot, lane.bit + late), lane.index});
                 ++lane.bit;
                 return;
             }

@@ -72,6 +72,7 @@ private:
     struct Group {
         bool locked = false;
         int64_t next = 0;           // start of the next frame, or search point
+        int64_t last = -1;          // start of the last frame, -1 before the first
     };
 
     static constexpr uint8_t kSync[8] = {1, 0, 1, 1, 1, 1, 0, 0};
@@ -112,14 +113,20 @@ private:
             }
             if (group.next + kFrameUi > known)
                 break;
+            // A frame may start late after a phase change but never before
+            // the last bit of the one before, so the search for its sync
+            // starts just after the sync of the last frame
             if (!sync_at(group_index, group.next)) {
-                fault_sink_("output pairs " + std::to_string(4 * group_index) + " to " +
-                            std::to_string(4 * group_index + 3) + " lost the frame sync at " +
-                            std::to_string(grid_time(group.next)) + " ps");
                 group.locked = false;
-                ++group.next;
+                group.next = group.last + 8;
                 continue;
             }
+            if (group.last >= 0 && group.next < group.last + kFrameUi)
+                fault_sink_("output frame on pairs " + std::to_string(4 * group_index) + " to " +
+                            std::to_string(4 * group_index + 3) + " starts at " +
+                            std::to_string(grid_time(group.next)) + " ps, " +
+                            std::to_string(group.last + kFrameUi - group.next) +
+                            " UI before the end of the frame before");
             Frame frame;
             frame.group = group_index;
             frame.start_ui = group.next;
@@ -128,14 +135,17 @@ private:
                 const int lane = 4 * group_index + (b % 16) / 4;
                 frame.bits[b] = bit(lane, group.next + 4 * (b / 16) + b % 4);
             }
+            group.last = group.next;
             group.next += kFrameUi;
             frame_sink_(frame);
         }
 
-        // Bits before the search point are no longer needed
+        // Bits before the search point are no longer needed, except those of
+        // the last frame, which a resync searches again
+        const int64_t keep = group.last >= 0 ? std::min(group.next, group.last + 8) : group.next;
         for (int lane = 4 * group_index; lane < 4 * group_index + 4; ++lane) {
             Lane &state = lanes_[lane];
-            while (!state.bits.empty() && state.first < group.next) {
+            while (!state.bits.empty() && state.first < keep) {
                 state.bits.pop_front();
                 ++state.first;
             }

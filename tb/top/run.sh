@@ -83,10 +83,35 @@ verilator --cc --exe --build -j 2 --timing --timescale 1ns/1ps -Wno-fatal \
 # Injection points count event periods from the end of training
 common=(--events tests/cases/directed --events tests/cases/generated)
 
+# Phase, window and status cases share one event mix
+mix="--random 40"
+
 case $mode in
   short)
     runs=(
       "basic|${common[*]} --file-limit 4 --random 8 --crc-error 2:12 --lost-lane 23:15:4 --time-limit-us 5000"
+      "startup_phase|$mix --seed 22 --offsets 0,0,0,0,0,0 --arrival-ui 0.6,0,0.2,0.9,0.4,0.7
+        --phase-changes 1 --time-limit-us 3000 +clkdivf_start_edge=1"
+      "lane_move|$mix --seed 12 --offsets 0,0,0,0,0,0 --lane-move 0:6 --link-error 1,2,3,4,5:6:2
+        --phase-changes 1 --time-limit-us 5000"
+      "retake_20|$mix --seed 13 --offsets 0,0,0,0,0,0 --mistimed 2:5 --first-region 2:1400
+        --phase-changes 1 --time-limit-us 7000"
+      "retake_32|$mix --seed 14 --offsets 0,0,1,1,0,0 --mistimed 4:8 --first-region 4:1400
+        --phase-changes 1 --time-limit-us 7000"
+      "mistimed_keeps_1|$mix --seed 32 --offsets 0,0,0,0,0,0 --mistimed 1:5 --first-region 1:1400
+        --phase-changes 1 --time-limit-us 7000"
+      "mistimed_keeps_2|$mix --seed 31 --offsets 0,0,0,0,0,0 --mistimed 2:5 --first-region 2:1400
+        --phase-changes 1 --time-limit-us 7000"
+      "window_late_3|$mix --seed 15 --offsets 0,0,0,0,0,3 --time-limit-us 3000"
+      "window_early_3|$mix --seed 16 --offsets 3,3,3,3,3,0 --time-limit-us 3000"
+      "window_late_2|$mix --seed 17 --offsets 0,0,0,0,0,2 --time-limit-us 3000"
+      "window_early_2|$mix --seed 18 --offsets 2,2,2,2,2,0 --time-limit-us 3000"
+      "side_reset|$mix --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1225.95:1"
+      "side_reset_retake|$mix --seed 31 --offsets 0,0,0,0,0,0 --mistimed 2:5 --first-region 2:1400
+        --phase-changes 1 --time-limit-us 7000 +ehxplll_unlock=left_pll:3000:1"
+      "first_frames|$mix --seed 19 --offsets 0,0,0,0,0,0 --arrival-ui 0,0.3,0.6,0.2,0.5,0.8 --board-reset 10
+        --time-limit-us 5000"
+      "stuck_lane|--random 60 --seed 17 --stuck-lane 7 --time-limit-us 3000"
     ) ;;
   long)
     runs=(
@@ -105,31 +130,90 @@ case $mode in
         --time-limit-us 4000 +right_start_edge=1 +tx_start_edge=1"
       "mistimed_first|--random 60 --seed 8 --offsets 0,1,1,0,1,0 --mistimed 0:6 --first-region 0:40
         --phase-changes 3 --print-latency --time-limit-us 6000"
+      "startup_phase_a|$mix --seed 11 --offsets 0,0,0,0,0,0 --arrival-ui 0.4,0,0.8,0.2,0.6,0.9
+        --phase-changes 1 --time-limit-us 3000"
+      "startup_phase_b|$mix --seed 21 --offsets 0,0,0,0,0,0 --arrival-ui 0.9,0.1,0.5,0.3,0.7,0.2
+        --phase-changes 1 --time-limit-us 3000 +ehxplll_late=2"
+      "startup_phase_c|$mix --seed 23 --offsets 0,0,0,0,0,0 --arrival-ui 0.5,0,0.5,0,0.5,0
+        --phase-changes 1 --time-limit-us 3000 +left_start_edge=1"
+      "lane_move_right|$mix --seed 24 --offsets 0,0,0,0,1,1 --silent 0,1,2 --lane-move 15:8
+        --link-error 4,5:8:2 --phase-changes 1 --time-limit-us 5000 +right_start_edge=1"
+      "retake_32_left|$mix --seed 25 --offsets 0,0,0,0,0,0 --mistimed 1:8 --first-region 1:1400
+        --phase-changes 1 --time-limit-us 6500 +left_start_edge=1"
+      "mistimed_keeps_0|$mix --seed 33 --offsets 0,0,0,1,1,1 --mistimed 0:5 --first-region 0:1400
+        --phase-changes 1 --time-limit-us 7000 +tx_start_edge=1"
+      "mistimed_keeps_4|$mix --seed 34 --offsets 0,0,0,0,0,0 --mistimed 4:5 --first-region 4:1400
+        --phase-changes 1 --time-limit-us 7000 +clkdivf_start_edge=1"
+      "mistimed_keeps_5|$mix --seed 35 --offsets 1,1,0,1,0,0 --mistimed 5:5 --first-region 5:1400
+        --phase-changes 1 --time-limit-us 7000"
+      "mistimed_keeps_3|$mix --seed 36 --offsets 0,1,0,0,1,0 --mistimed 3:5 --first-region 3:1400
+        --phase-changes 1 --time-limit-us 7000 +ehxplll_late=2"
+      "retake_32_quiet_600|$mix --seed 37 --offsets 0,0,0,0,0,0 --mistimed 2:8 --first-region 2:600
+        --phase-changes 1 --time-limit-us 6000"
+      "window_late_3_left|$mix --seed 40 --offsets 0,3,0,0,0,0 --time-limit-us 3000 +left_start_edge=1"
+      "window_early_3_edges|$mix --seed 41 --offsets 3,3,3,3,3,0 --time-limit-us 3000 +clkdivf_start_edge=1"
+      "window_late_3_engine|$mix --seed 42 --offsets 0,0,0,0,0,3 --time-limit-us 3000 +ehxplll_late=2"
+      "window_late_2_edges|$mix --seed 43 --offsets 0,0,0,0,0,2 --time-limit-us 3000 +clkdivf_start_edge=1"
+      "window_early_2_left|$mix --seed 44 --offsets 2,0,2,2,2,2 --time-limit-us 3000 +left_start_edge=1
+        +ehxplll_late=2"
+      "window_late_2_tx|$mix --seed 45 --offsets 0,0,2,0,0,0 --time-limit-us 3000 +tx_start_edge=1"
+      "side_reset_later|$mix --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1226.0:2"
+      "stuck_lane_right|--random 60 --seed 47 --stuck-lane 26 --silent 0 --time-limit-us 3000"
     ) ;;
 esac
 
-passed=0
-failed=0
+# TOP_CASES limits a mode to the named runs, TOP_JOBS sets how many run at once
+if [[ -n ${TOP_CASES:-} ]]; then
+  chosen=()
+  for run in "${runs[@]}"; do
+    [[ " $TOP_CASES " == *" ${run%%|*} "* ]] && chosen+=("$run")
+  done
+  [[ ${#chosen[@]} -gt 0 ]] || stop "TOP_CASES names no run of mode $mode"
+  runs=("${chosen[@]}")
+fi
+jobs=${TOP_JOBS:-6}
+[[ $jobs =~ ^[1-6]$ ]] || stop "TOP_JOBS must be 1 to 6"
+
+run_case() {
+  local name=$1 log=$2 start=$SECONDS status=0
+  shift 2
+  timeout 3000 "$build/obj/top_tb" "$@" +verilator+seed+7 >"$log" 2>&1 || status=$?
+  echo "$status $((SECONDS - start))" >"$log.status"
+}
+
 for run in "${runs[@]}"; do
+  while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do
+    wait -n || true
+  done
   name=${run%%|*}
   set -f
   arguments=(${run#*|})
   set +f
   log=$build/top_tb_${mode}_$name.log
-  start=$SECONDS
-  status=0
-  timeout 3000 "$build/obj/top_tb" "${arguments[@]}" +verilator+seed+7 >"$log" 2>&1 || status=$?
-  echo "== $name ($((SECONDS - start)) s, log $log)"
-  grep -E '^(FAIL|training|recovery|phase|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
-    head -40 | cut -c1-240 || true
+  rm -f "$log.status"
+  run_case "$name" "$log" "${arguments[@]}" &
+done
+wait
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=${run%%|*}
+  log=$build/top_tb_${mode}_$name.log
+  read -r status took <"$log.status" 2>/dev/null || { status=1; took=0; }
+  echo "== $name ($took s, log $log)"
+  grep -E '^(FAIL|training|recovery|phase|side reset|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
+    head -60 | cut -c1-240 || true
 
   summary=$(tail -1 "$log")
   if [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
     passed=$((passed + BASH_REMATCH[1]))
     failed=$((failed + BASH_REMATCH[2]))
     [[ $status -eq 0 || ${BASH_REMATCH[2]} -gt 0 ]] || failed=$((failed + 1))
+    echo "$name: $summary"
   else
     echo "run.sh: $name ended without a summary (exit $status)" >&2
+    echo "$name: no summary"
     failed=$((failed + 1))
   fi
 done

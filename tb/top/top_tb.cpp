@@ -20,6 +20,7 @@
 #include <dirent.h>
 #include <exception>
 #include <map>
+#include <regex>
 #include <memory>
 #include <stdexcept>
 #include <string>
@@ -46,6 +47,8 @@ struct Options {
     double osc_ppm     = 50.0;
     Time osc_phase     = 7000;
 
+    std::array<double, l1t::kRegions> arrival_ui{};   // added to the offsets
+
     int mistimed_region = -1;
     int mistimed_cycles = 0;
     int first_region = -1;
@@ -59,11 +62,22 @@ struct Options {
     int lost_at    = 0;
     int lost_frames = 4;
     int reset_at   = -1;
+    int move_lane  = -1;
+    int move_at    = 0;
+    std::bitset<l1t::kRegions> error_regions;
+    int error_at     = 0;
+    int error_frames = 1;
+    int stuck_lane   = -1;
+
+    std::string unlock_pll;
+    double unlock_from_us   = 0.0;
+    double unlock_length_us = 0.0;
 
     double tolerance_ui      = 0.5;
     double time_limit_us     = 3000.0;
     double recovery_limit_us = 2000.0;
     bool print_latency       = false;
+    bool print_aligned       = false;
 };
 
 [[noreturn]] void usage(const std::string &problem) {
@@ -105,14 +119,53 @@ std::array<int, l1t::kRegions> parse_offsets(const std::string &text) {
     return offsets;
 }
 
+std::array<double, l1t::kRegions> parse_arrivals(const std::string &text) {
+    std::array<double, l1t::kRegions> arrivals{};
+    size_t position = 0;
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        size_t used = 0;
+        arrivals[region] = std::stod(text.substr(position), &used);
+        if (arrivals[region] < 0.0 || arrivals[region] > 40.0)
+            usage("added arrivals run from 0 to 40 UI");
+        position += used + 1;
+    }
+    return arrivals;
+}
+
+std::vector<int> split_numbers(const std::string &text, char separator) {
+    std::vector<int> numbers;
+    for (size_t position = 0; position < text.size();) {
+        const size_t next = text.find(separator, position);
+        numbers.push_back(std::stoi(text.substr(position, next - position)));
+        position = next == std::string::npos ? text.size() : next + 1;
+    }
+    return numbers;
+}
+
 Options parse_options(int argc, char **argv) {
     Options options;
     for (int i = 1; i < argc; ++i) {
         const std::string name = argv[i];
+        // The lock window of the PLL model is also a cause of retraining
+        if (name.rfind("+ehxplll_unlock=", 0) == 0) {
+            const std::string value = name.substr(16);
+            const size_t first = value.find(':');
+            const size_t second = value.find(':', first + 1);
+            if (first == std::string::npos || second == std::string::npos)
+                usage("+ehxplll_unlock takes NAME:FROM:LENGTH");
+            options.unlock_pll = value.substr(0, first);
+            options.unlock_from_us = std::stod(value.substr(first + 1, second - first - 1));
+            options.unlock_length_us = std::stod(value.substr(second + 1));
+            continue;
+        }
         if (name.rfind("+", 0) == 0)
             continue;
         if (name == "--print-latency") {
             options.print_latency = true;
+            continue;
+        }
+        if (name == "--print-aligned") {
+            options.print_aligned = true;
             continue;
         }
         if (i + 1 >= argc)
@@ -127,6 +180,29 @@ Options parse_options(int argc, char **argv) {
             else if (name == "--random")            options.random_events = std::stoi(value);
             else if (name == "--seed")              options.seed = std::stoull(value);
             else if (name == "--offsets")           options.offsets = parse_offsets(value);
+            else if (name == "--arrival-ui")        options.arrival_ui = parse_arrivals(value);
+            else if (name == "--lane-move") {
+                const std::vector<int> numbers = split_numbers(value, ':');
+                if (numbers.size() != 2)
+                    usage("--lane-move takes LANE:PERIOD");
+                options.move_lane = numbers[0];
+                options.move_at = numbers[1];
+            }
+            else if (name == "--link-error") {
+                const size_t first = value.find(':');
+                const size_t second = value.find(':', first + 1);
+                if (first == std::string::npos)
+                    usage("--link-error takes R,S,...:PERIOD[:COUNT]");
+                for (int region : split_numbers(value.substr(0, first), ',')) {
+                    if (region < 0 || region >= l1t::kRegions)
+                        usage("--link-error names regions from 0 to 5");
+                    options.error_regions.set(size_t(region));
+                }
+                options.error_at = std::stoi(value.substr(first + 1, second - first - 1));
+                if (second != std::string::npos)
+                    options.error_frames = std::stoi(value.substr(second + 1));
+            }
+            else if (name == "--stuck-lane")        options.stuck_lane = std::stoi(value);
             else if (name == "--max-skew-ps")       options.max_skew = std::stoll(value);
             else if (name == "--drifting-lanes")    options.drifting_lanes = std::stoi(value);
             else if (name == "--drift-step-ps")     options.drift_step = std::stoll(value);
@@ -173,7 +249,8 @@ Options parse_options(int argc, char **argv) {
             usage("bad value '" + value + "' for " + name);
         }
     }
-    if (options.crc_region >= l1t::kRegions || options.lost_lane >= kInputLanes)
+    if (options.crc_region >= l1t::kRegions || options.lost_lane >= kInputLanes ||
+        options.move_lane >= kInputLanes || options.stuck_lane >= kInputLanes)
         usage("error injection names a region or lane that does not exist");
     if (options.mistimed_region >= l1t::kRegions || options.first_region >= l1t::kRegions)
         usage("--mistimed and --first-region name a region from 0 to 5");
@@ -239,23 +316,32 @@ void encode_frames(const l1t::EventRecord *record, int64_t slot, SlotPlan &plan)
 // Plans are made one event period at a time, just before the period starts
 // on the wire, and are checked when the output frame of that period arrives
 // 840 UI later. The region flags of the status word are taken from the frame
-// only while a region is retraining. At every other time they are expected
-// to show the region aligned and good.
+// and held to the conditions that allow them, and the model is run with them.
 class Scenario {
 public:
     Scenario(const Options &options, std::vector<Event> events, Time input_start,
-             const std::array<Time, l1t::kRegions> &region_starts, int expected_region)
+             const std::array<Time, l1t::kRegions> &region_starts,
+             const std::bitset<l1t::kRegions> &outside)
         : options_(options), events_(std::move(events)), filler_(options.seed + 1, l1t::EventMix::link_states),
-          input_start_(input_start), region_starts_(region_starts), reference_(expected_region) {
+          input_start_(input_start), region_starts_(region_starts), outside_(outside) {
         for (int region = 0; region < l1t::kRegions; ++region)
             if (absent(region))
                 watch_[region].recovered = true;
+        resets_.push_back({0, 0});
+        if (!options_.unlock_pll.empty()) {
+            unlock_from_ = Time(options_.unlock_from_us * 1e6);
+            unlock_until_ = unlock_from_ + Time(options_.unlock_length_us * 1e6);
+        }
     }
 
-    // A mistimed or silent region is never used and must be flagged bad
-    bool absent(int region) const {
-        return region == options_.mistimed_region || options_.silent[size_t(region)];
+    // Silent regions and regions with a stuck lane never align
+    bool dead(int region) const {
+        return options_.silent[size_t(region)] ||
+               (options_.stuck_lane >= 0 && options_.stuck_lane / kRegionLanes == region);
     }
+
+    // Neither they nor regions outside the majority's window have to recover
+    bool absent(int region) const { return dead(region) || outside_[size_t(region)]; }
 
     // ------------------------------------------------------------------------
     // Input side
@@ -291,14 +377,17 @@ public:
         encode_frames(record, slot, plan);
         if (phase_ == Phase::running)
             inject(step, slot, plan);
+        if (move_slot_ >= 0 && slot >= move_slot_)
+            plan.late.set(size_t(options_.move_lane));
 
         // Regions other than the first send nothing until the quiet time
-        // ends, and silent regions never send
+        // ends, and silent regions and the stuck lane never send
         const bool quiet = options_.first_region >= 0 &&
                            input_start_ + slot * kFramePs < Time(options_.quiet_until_us * 1e6);
         for (int lane = 0; lane < kInputLanes; ++lane) {
             const int region = lane / kRegionLanes;
-            if (options_.silent[size_t(region)] || quiet && region != options_.first_region)
+            if (options_.silent[size_t(region)] || (quiet && region != options_.first_region) ||
+                lane == options_.stuck_lane)
                 plan.stuck[lane] = true;
         }
         return plan;
@@ -310,15 +399,20 @@ public:
             reset_assert_ = -1;
             reset_time_ = now;
             resumed_ = false;
+            first_aligned_ = -1;
+            late_start_failed_ = false;
+            grid_valid_ = false;
             phase_moves_ = 0;
             last_data_slot_ = -1;
-            last_earlier_slot_ = -1;
+            idle_since_data_ = 0;
             level = false;
+            resets_.push_back({now, INT64_MAX});
             return true;
         }
         if (reset_release_ >= 0 && now >= reset_release_) {
             reset_release_ = -1;
             release_time_ = now;
+            resets_.back().second = now;
             level = true;
             return true;
         }
@@ -332,7 +426,66 @@ public:
         return next;
     }
 
-    void start(Time release) { release_time_ = release; }
+    void start(Time release) {
+        release_time_ = release;
+        resets_.front().second = release;
+    }
+
+    // ------------------------------------------------------------------------
+    // Internal taps
+    // ------------------------------------------------------------------------
+    // Every change of a receiver's aligned output is kept for the checks of
+    // the aligned bits, and a recovered region that loses it needs a cause
+    void on_aligned(Time now, unsigned value) {
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            const bool level = value >> region & 1;
+            auto &history = aligned_history_[region];
+            if (history.empty() ? !level : history.back().second == level)
+                continue;
+            history.push_back({now, level});
+            if (options_.print_aligned)
+                std::printf("aligned: region %d %s at %.3f us\n", region, level ? "rose" : "fell", to_us(now));
+            if (level && first_aligned_ < 0 && !resumed_ && now > release_time_) {
+                first_aligned_ = now;
+                first_aligned_region_ = region;
+            }
+            if (level || dead(region))
+                continue;
+            RegionWatch &watch = watch_[region];
+            if (watch.recovered && !absent(region)) {
+                watch = RegionWatch{};
+                watch.needs_retrain = true;
+                watch.seen_unaligned = true;
+                watch.disturbed_at = now;
+                watch.cause = "alignment loss";
+                losses_.push_back({region, now});
+            }
+        }
+    }
+
+    void on_phase_tap(Time now, bool awaiting, int region, bool left_lock) {
+        // The window counts only once region 0 has aligned since the reset,
+        // and so has reported
+        if (awaiting && region == 0 && !left_lock && !measure_hit_ &&
+            aligned_somewhere(0, release_time_ + 1, now)) {
+            measure_hit_ = true;
+            char line[160];
+            std::snprintf(line, sizeof line,
+                          "side reset: left PLL unlocked at %.3f us while the frame start of region 0 was awaited",
+                          to_us(now));
+            recoveries_.push_back(line);
+        }
+        if (awaiting && !awaiting_)
+            awaited_from_ = now;
+        if (!awaiting && awaiting_) {
+            char line[120];
+            std::snprintf(line, sizeof line, "phase measure: region %d awaited from %.3f to %.3f us",
+                          awaited_region_, to_us(awaited_from_), to_us(now));
+            recoveries_.push_back(line);
+        }
+        awaiting_ = awaiting;
+        awaited_region_ = region;
+    }
 
     // ------------------------------------------------------------------------
     // Output side
@@ -347,10 +500,16 @@ public:
         match_reserved(frame.start_ui);
 
         if (!decoded.sync_ok || !decoded.crc_ok) {
-            if (excused(frame.start))
+            if (cut_by_reset(frame.start))
                 ++excused_faults_;
-            else
-                fail(frame.start, "jet frame with " + std::string(decoded.sync_ok ? "bad CRC" : "bad sync"));
+            else {
+                fail(frame.start, std::string("jet frame with ") + (decoded.sync_ok ? "bad CRC" : "bad sync") +
+                                      ", header " + hex_word(frame_field(frame.bits, 32, 16), 4) +
+                                      ", CRC word " + hex_word(frame_field(frame.bits, 960, 48), 12));
+                // The content of a data frame is still compared with the model
+                if (decoded.sync_ok && !decoded.idle)
+                    data_frame(frame, decoded);
+            }
             return;
         }
         if (decoded.idle) {
@@ -361,10 +520,15 @@ public:
     }
 
     void on_fault(Time now, const std::string &what) {
-        if (resumed_ && !moving())
-            fail(now, what);
-        else
+        if (cut_by_reset(now - kFramePs))
             ++excused_faults_;
+        else
+            fail(now, what);
+    }
+
+    void on_assertion(Time now, int count) {
+        fail(now, "the RTL reported " + std::to_string(count) + " error" + (count > 1 ? "s" : "") +
+                      " (message above)");
     }
 
     // Periods whose frame is overdue are resolved as missing
@@ -372,6 +536,16 @@ public:
         while (observed_ < next_plan_ && expected_output(observed_) + 2 * kFramePs < now) {
             resolve_missing(observed_);
             ++observed_;
+        }
+        check_losses(now, false);
+
+        // Specification 4.2 takes the phase at most 16 periods after the
+        // first report, and a region reports as it aligns
+        if (!resumed_ && first_aligned_ >= 0 && !late_start_failed_ &&
+            now > first_aligned_ + kStartPeriods * kFramePs + ui_time(kLatencyUi)) {
+            late_start_failed_ = true;
+            fail(now, "no data frame " + std::to_string(kStartPeriods) + " event periods after region " +
+                          std::to_string(first_aligned_region_) + " aligned at " + fixed(to_us(first_aligned_)) + " us");
         }
         if (now - last_report_ >= 100000000) {
             last_report_ = now;
@@ -399,6 +573,10 @@ public:
         if (next_event_ < int(events_.size()))
             fail(now, "only " + std::to_string(next_event_) + " of " +
                           std::to_string(events_.size()) + " listed events were sent");
+        fail_pending();
+        check_losses(now, true);
+        if (!options_.unlock_pll.empty() && options_.unlock_pll == "left_pll" && !measure_hit_)
+            fail(now, "the left PLL lock window missed every frame-start measurement of region 0");
 
         if (trained_at_ >= 0)
             std::printf("training: every region aligned %.1f us after the reset was released\n",
@@ -414,6 +592,12 @@ public:
                     data_frames_, idle_periods_, idle_frames_, reserved_frames_, excused_missing_,
                     excused_faults_);
         std::printf("events: %d from lists, %zu random fillers\n", next_event_, filler_events_.size());
+        std::vector<std::pair<int, std::string>> kinds;
+        for (const auto &kind : kinds_)
+            kinds.push_back({kind.second, kind.first});
+        std::sort(kinds.rbegin(), kinds.rend());
+        for (size_t i = 0; i < kinds.size() && i < 24; ++i)
+            std::printf("FAIL kind: %d x %s\n", kinds[i].first, kinds[i].second.c_str());
         if (event_passes_ + event_failures_ == 0) {
             ++failures_;
             std::printf("FAIL no event was checked\n");
@@ -436,6 +620,11 @@ private:
     };
 
     static constexpr int kGoodRun = 8;
+    static constexpr int kStartPeriods = 40;
+
+    // Window edges in UI around the phase: good inside, bad outside
+    static constexpr double kWindowInside  = 8.5;
+    static constexpr double kWindowOutside = 11.5;
 
     const char *phase_name() const {
         switch (phase_) {
@@ -445,28 +634,58 @@ private:
         }
     }
 
+    static uint64_t frame_field(const l1t::OutputFrame &bits, int first, int width) {
+        uint64_t value = 0;
+        for (int b = 0; b < width; ++b)
+            value = value << 1 | uint64_t(bits[size_t(first + b)]);
+        return value;
+    }
+
+    static std::string hex_word(uint64_t value, int digits) {
+        char text[24];
+        std::snprintf(text, sizeof text, "%0*llx", digits, (unsigned long long)value);
+        return text;
+    }
+
     // ------------------------------------------------------------------------
     // Injections
     // ------------------------------------------------------------------------
     bool finished_injections(int64_t step) const {
         const int64_t last = std::max({int64_t(options_.crc_region >= 0 ? options_.crc_at : -1),
                                        int64_t(options_.lost_lane >= 0 ? options_.lost_at + options_.lost_frames : -1),
+                                       int64_t(options_.move_lane >= 0 ? options_.move_at : -1),
+                                       int64_t(options_.error_regions.any() ? options_.error_at + options_.error_frames : -1),
                                        int64_t(options_.reset_at)});
         return step > last;
+    }
+
+    void mark_fault(int64_t slot, SlotPlan &plan, int region, Fault fault) {
+        plan.fault[region] = fault;
+        fault_times_[region].push_back(input_start_ + slot * kFramePs);
+        unsettled_until_ = std::max(unsettled_until_, slot);
     }
 
     void inject(int64_t step, int64_t slot, SlotPlan &plan) {
         // One candidate bit flipped, so only the CRC can tell
         if (options_.crc_region >= 0 && step == options_.crc_at) {
             plan.frames[options_.crc_region].flip(100);
-            plan.fault[options_.crc_region] = Fault::crc_error;
-            unsettled_until_ = std::max(unsettled_until_, slot);
+            mark_fault(slot, plan, options_.crc_region, Fault::crc_error);
         }
+        if (options_.error_regions.any() && step >= options_.error_at &&
+            step < options_.error_at + options_.error_frames)
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (options_.error_regions[size_t(region)]) {
+                    plan.frames[region].flip(100);
+                    mark_fault(slot, plan, region, Fault::crc_error);
+                }
         if (options_.lost_lane >= 0 && step >= options_.lost_at &&
             step < options_.lost_at + options_.lost_frames) {
             plan.stuck[options_.lost_lane] = true;
-            plan.fault[options_.lost_lane / kRegionLanes] = Fault::lost_lane;
-            unsettled_until_ = std::max(unsettled_until_, slot);
+            mark_fault(slot, plan, options_.lost_lane / kRegionLanes, Fault::lost_lane);
+        }
+        if (options_.move_lane >= 0 && step == options_.move_at) {
+            move_slot_ = slot;
+            mark_fault(slot, plan, options_.move_lane / kRegionLanes, Fault::lane_move);
         }
         if (step == options_.reset_at) {
             reset_assert_ = input_start_ + slot * kFramePs + kFramePs / 3;
@@ -485,40 +704,110 @@ private:
     // ------------------------------------------------------------------------
     // Timing
     // ------------------------------------------------------------------------
-    Time reference_time(int64_t slot) const { return region_starts_[size_t(reference_)] + slot * kFramePs; }
+    // Lane 0 of a region, as sent, or before a move of that lane
+    Time lane0_start(int region, int64_t slot, bool before_move = false) const {
+        Time start = region_starts_[size_t(region)] + slot * kFramePs;
+        if (!before_move && move_slot_ >= 0 && slot >= move_slot_ && options_.move_lane == kRegionLanes * region)
+            start += ui_time(1);
+        return start;
+    }
 
-    // Region whose lane 0 a frame follows by 840 UI, or -1
-    int region_followed(Time start, int64_t slot) const {
-        int best = -1;
-        double best_error = options_.tolerance_ui;
-        for (int region = 0; region < l1t::kRegions; ++region) {
-            if (absent(region))
-                continue;
-            const double error = std::fabs(to_ui(start - region_starts_[size_t(region)] - slot * kFramePs) - kLatencyUi);
-            if (error <= best_error) {
-                best = region;
-                best_error = error;
-            }
+    // Until the first data frame shows the phase, the earliest region that
+    // can recover stands in for it
+    Time expected_output(int64_t slot) const {
+        Time offset = grid_;
+        if (!grid_valid_) {
+            offset = INT64_MAX;
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (!absent(region))
+                    offset = std::min(offset, region_starts_[size_t(region)] - input_start_);
+            if (offset == INT64_MAX)
+                offset = 0;
         }
-        return best;
+        return input_start_ + slot * kFramePs + offset + ui_time(kLatencyUi);
     }
 
-    Time expected_output(int64_t slot) const { return reference_time(slot) + ui_time(kLatencyUi); }
-
-    int64_t slot_of(Time start) const {
-        const Time from = start - expected_output(0);
-        return from >= 0 ? (from + kFramePs / 2) / kFramePs : -((-from + kFramePs / 2) / kFramePs);
-    }
-
-    // A frame that a reset cut short is lost as well
+    // A reset and the first frames after it: no data frame is due
     bool excused(Time start) const {
-        return moving() || start + kFramePs >= reset_time_ && (!resumed_ || start < resume_time_);
+        return start + kFramePs >= reset_time_ && (!resumed_ || start < resume_time_);
     }
 
-    // Until every region is back after a start or reset, the board may move
-    // its phase as regions align, so breaks in the frame stream are counted
-    // and not failed, and the phase region is taken from each data frame
-    bool moving() const { return resumed_ && !all_recovered(); }
+    // A frame that a board reset cut short
+    bool cut_by_reset(Time start) const {
+        for (const auto &reset : resets_)
+            if (start + kFramePs > reset.first && start < reset.second + kFramePs)
+                return true;
+        return false;
+    }
+
+    // ------------------------------------------------------------------------
+    // Receiver state
+    // ------------------------------------------------------------------------
+    bool aligned_at(int region, Time time) const {
+        bool level = false;
+        for (const auto &change : aligned_history_[region]) {
+            if (change.first > time)
+                break;
+            level = change.second;
+        }
+        return level;
+    }
+
+    bool aligned_throughout(int region, Time from, Time to) const {
+        if (!aligned_at(region, from))
+            return false;
+        for (const auto &change : aligned_history_[region])
+            if (change.first > from && change.first <= to && !change.second)
+                return false;
+        return true;
+    }
+
+    bool aligned_somewhere(int region, Time from, Time to) const {
+        if (aligned_at(region, from))
+            return true;
+        for (const auto &change : aligned_history_[region])
+            if (change.first > from && change.first <= to && change.second)
+                return true;
+        return false;
+    }
+
+    // Distance in UI of a region's lane 0 from the phase
+    double distance_ui(int region, int64_t slot, Time offset) const {
+        return to_ui(lane0_start(region, slot) - (input_start_ + slot * kFramePs + offset));
+    }
+
+    // A recovered region that lost its alignment needs a cause: a fault sent
+    // to it, a reset of the board or of its side, or a phase (the one in use
+    // or the next) whose window it lies outside
+    void check_losses(Time now, bool final) {
+        for (size_t i = 0; i < losses_.size();) {
+            const int region = losses_[i].first;
+            const Time when = losses_[i].second;
+            if (!final && now < when + 12 * kFramePs + ui_time(kLatencyUi)) {
+                ++i;
+                continue;
+            }
+            bool cause = false;
+            for (const auto &reset : resets_)
+                cause |= when >= reset.first && when <= reset.second + 50000000;
+            for (Time sent : fault_times_[region])
+                cause |= when >= sent && when <= sent + 4 * kFramePs;
+            if (unlock_until_ > 0 && region < 3)
+                cause |= when >= unlock_from_ && when <= unlock_until_ + 20000000;
+            for (size_t g = 0; g < grids_.size(); ++g) {
+                const bool in_use = grids_[g].first <= when &&
+                                    (g + 1 == grids_.size() || grids_[g + 1].first > when);
+                const bool next = grids_[g].first > when && grids_[g].first <= when + 10 * kFramePs;
+                if (in_use || next) {
+                    const int64_t slot = (when - input_start_) / kFramePs;
+                    cause |= std::fabs(distance_ui(region, slot, grids_[g].second)) > kWindowInside;
+                }
+            }
+            if (!cause)
+                fail(when, "region " + std::to_string(region) + " lost its alignment without a cause");
+            losses_.erase(losses_.begin() + long(i));
+        }
+    }
 
     // ------------------------------------------------------------------------
     // Reserved pairs
@@ -526,7 +815,7 @@ private:
     void reserved_frame(const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded) {
         ++reserved_frames_;
         if (frame.bits != l1t::encode_idle_output_frame(decoded.event_number, false)) {
-            if (excused(frame.start))
+            if (cut_by_reset(frame.start))
                 ++excused_faults_;
             else
                 fail(frame.start, "output pairs 4 to 7 did not send an idle frame with correct CRC");
@@ -560,34 +849,53 @@ private:
     // ------------------------------------------------------------------------
     // Jet frames
     // ------------------------------------------------------------------------
+    // Idle frames are allowed after a reset until the first data frame, and
+    // up to two of them where the phase moves
     void check_idle_frame(const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded) {
         ++idle_frames_;
-        if (frame.bits != l1t::encode_idle_output_frame(decoded.event_number, false))
+        if (frame.bits != l1t::encode_idle_output_frame(decoded.event_number, false)) {
             fail(frame.start, "idle jet frame differs from the model's idle frame");
-        else if (!excused(frame.start))
-            fail(frame.start, "idle jet frame while data frames were due");
+            return;
+        }
+        if (excused(frame.start))
+            return;
+        if (++idle_since_data_ > 2)
+            fail(frame.start, "idle jet frame " + std::to_string(idle_since_data_) + " in a row while data frames were due");
     }
 
     void data_frame(const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded) {
-        const int64_t slot = slot_of(frame.start);
-        if (!resumed_ || moving()) {
-            const int followed = region_followed(frame.start, slot);
-            if (followed < 0) {
-                // A frame on the phase of a mistimed region is not checked
-                if (options_.mistimed_region >= 0) {
-                    ++earlier_phase_frames_;
-                    last_earlier_slot_ = slot;
-                    return;
+        const Time phase_time = frame.start - ui_time(kLatencyUi);
+        const Time from = phase_time - input_start_ + kFramePs / 4;
+        const int64_t slot = from >= 0 ? from / kFramePs : -((-from + kFramePs - 1) / kFramePs);
+        const Time offset = phase_time - input_start_ - slot * kFramePs;
+
+        // Region whose lane 0 the frame follows
+        int followed = -1;
+        bool before_move = false;
+        double error = 1e9;
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            if (dead(region))
+                continue;
+            for (bool earlier : {false, true}) {
+                const double apart = std::fabs(to_ui(phase_time - lane0_start(region, slot, earlier)));
+                if (apart < error) {
+                    followed = region;
+                    before_move = earlier;
+                    error = apart;
                 }
-            } else if (followed != reference_ || !resumed_) {
-                if (resumed_ || last_earlier_slot_ >= 0)
-                    phase_moved(frame.start, slot, followed);
-                reference_ = followed;
-                char line[120];
-                std::snprintf(line, sizeof line, "phase region: %d from %.1f us", reference_, to_us(frame.start));
-                recoveries_.push_back(line);
             }
         }
+
+        const bool first = !resumed_;
+        const bool change = !first && grid_valid_ && std::llabs(offset - grid_) > ui_time(1) / 2;
+        if (first || change) {
+            char line[160];
+            std::snprintf(line, sizeof line, "phase region: %d%s from %.1f us, phase %.2f UI", followed,
+                          before_move ? " (before its lane 0 moved)" : "", to_us(frame.start), to_ui(offset));
+            recoveries_.push_back(line);
+            grids_.push_back({phase_time, offset});
+        }
+
         if (slot < observed_ || plans_.find(slot) == plans_.end()) {
             if (excused(frame.start))
                 ++excused_faults_;
@@ -600,6 +908,23 @@ private:
             ++observed_;
         }
         ++observed_;
+
+        // Breaks in the frame stream
+        if (first) {
+            excused_missing_ += int(pending_missing_.size());
+            pending_missing_.clear();
+        } else if (change) {
+            phase_moved(frame.start, slot, followed, offset);
+        } else {
+            fail_pending();
+            if (idle_since_data_ > 0)
+                fail(frame.start, std::to_string(idle_since_data_) + " idle jet frame(s) before period " +
+                                      std::to_string(slot) + " without a change of phase");
+        }
+        idle_since_data_ = 0;
+        grid_ = offset;
+        grid_valid_ = true;
+
         ++data_frames_;
         last_data_slot_ = slot;
         if (!resumed_) {
@@ -607,35 +932,26 @@ private:
             resume_time_ = frame.start;
             last_number_slot_ = -1;
         }
-        resolve(slot, frame, decoded);
+        resolve(slot, frame, decoded, frame.start - lane0_start(followed, slot, before_move), offset);
     }
 
-    // A change of phase region: at most --phase-changes of them per start
-    // or reset, and at most two event periods without a data frame
-    void phase_moved(Time start, int64_t slot, int region) {
-        const int64_t last = std::max(last_data_slot_, last_earlier_slot_);
-        const bool from_mistimed = last_earlier_slot_ > last_data_slot_;
+    // A change of phase: at most --phase-changes of them per start or reset,
+    // and at most two event periods without a data frame
+    void phase_moved(Time start, int64_t slot, int region, Time offset) {
         ++phase_moves_;
-        last_number_slot_ = -1;
+        const int64_t skipped = slot - last_data_slot_ - 1;
         char line[240];
-        if (from_mistimed)
-            std::snprintf(line, sizeof line,
-                          "phase change: mistimed region %d (%d frames) to %d, %lld periods without data before period %lld",
-                          options_.mistimed_region, earlier_phase_frames_, region, (long long)(slot - last - 1),
-                          (long long)slot);
-        else
-            std::snprintf(line, sizeof line, "phase change: region %d to %d, %lld periods without data before period %lld",
-                          reference_, region, (long long)(slot - last - 1), (long long)slot);
+        std::snprintf(line, sizeof line,
+                      "phase change: to region %d, %+.2f UI, %lld periods without data and %d idle frames before period %lld",
+                      region, to_ui(offset - grid_), (long long)skipped, idle_since_data_, (long long)slot);
         recoveries_.push_back(line);
-        if (slot - last - 1 > 2)
-            fail(start, std::string(line) + ", more than two");
+        if (skipped > 2 || int64_t(pending_missing_.size()) > 2)
+            fail(start, std::string(line) + ", more than two periods");
         if (phase_moves_ > options_.phase_changes)
             fail(start, std::string(line) + ", more than " + std::to_string(options_.phase_changes) +
                             " changes since the last start");
-        for (int64_t skipped = observed_; skipped < slot; ++skipped)
-            plans_.erase(skipped);
-        observed_ = std::max(observed_, slot);
-        last_earlier_slot_ = -1;
+        excused_missing_ += int(pending_missing_.size());
+        pending_missing_.clear();
     }
 
     void resolve_missing(int64_t slot) {
@@ -644,11 +960,20 @@ private:
             ++excused_missing_;
             apply_reset(due);
         } else {
-            fail(due, "no data frame for event period " + std::to_string(slot));
-            if (plans_[slot].event != -1)
-                ++event_failures_;
+            pending_missing_.push_back({slot, plans_[slot].event != -1});
+            if (pending_missing_.size() > 2)
+                fail_pending();
         }
         plans_.erase(slot);
+    }
+
+    void fail_pending() {
+        for (const auto &missing : pending_missing_) {
+            fail(expected_output(missing.first), "no data frame for event period " + std::to_string(missing.first));
+            if (missing.second)
+                ++event_failures_;
+        }
+        pending_missing_.clear();
     }
 
     // A board reset makes every region retrain
@@ -665,14 +990,15 @@ private:
         }
     }
 
-    void resolve(int64_t slot, const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded) {
+    void resolve(int64_t slot, const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded,
+                 Time lag, Time offset) {
         const SlotPlan &plan = plans_[slot];
         const Time due = expected_output(slot);
         apply_reset(due);
         std::vector<std::string> problems;
 
         // Latency
-        const double latency = to_ui(frame.start - reference_time(slot));
+        const double latency = to_ui(lag);
         latency_min_ = latency_count_ ? std::min(latency_min_, latency) : latency;
         latency_max_ = latency_count_ ? std::max(latency_max_, latency) : latency;
         ++latency_count_;
@@ -707,29 +1033,46 @@ private:
             const bool is_bad = bad >> region & 1;
             const bool is_aligned = aligned >> region & 1;
             l1t::LinkState &link = event.links[region];
+            link.aligned = is_aligned;
+            link.link_error = is_bad;
+            const std::string name = "region " + std::to_string(region);
 
-            if (absent(region)) {
-                if (!is_bad)
-                    problems.push_back("unused region " + std::to_string(region) + " not flagged bad");
-                link.aligned = is_aligned;
-                link.link_error = is_bad;
-            } else if (plan.fault[region] != Fault::none) {
-                if (!is_bad)
-                    problems.push_back("region " + std::to_string(region) + " not flagged bad after its injected fault");
-                if (watch.recovered || !watch.needs_retrain) {
+            // Conditions of specification 5.2
+            const Time sent = lane0_start(region, slot);
+            const double distance = std::fabs(distance_ui(region, slot, offset));
+            const bool outside = distance >= kWindowOutside;
+            const bool edge = distance > kWindowInside && !outside;
+            const bool fault = plan.fault[region] != Fault::none;
+            const bool receiver_steady = aligned_throughout(region, sent - kFramePs, sent + kFramePs + 100000);
+            if (is_bad && !dead(region) && !fault && !outside && !edge && receiver_steady)
+                problems.push_back(name + " bad while aligned, in its window and intact");
+            if (!is_bad && (dead(region) || fault || outside))
+                problems.push_back(name + " not flagged bad" +
+                                   (dead(region) ? " (never aligned)" : fault ? " after its injected fault"
+                                                                              : " outside the arrival window"));
+            if (!is_bad && !aligned_somewhere(region, sent, sent + kFramePs))
+                problems.push_back(name + " good while its receiver was not aligned");
+
+            // Aligned bit against the receiver
+            if (is_aligned && !aligned_somewhere(region, sent - 2 * kFramePs, frame.start))
+                problems.push_back(name + " aligned bit set while its receiver was not aligned");
+            if (!is_aligned && aligned_throughout(region, sent - 2 * kFramePs, frame.start))
+                problems.push_back(name + " aligned bit clear while its receiver was aligned");
+
+            // Recovery
+            if (absent(region))
+                continue;
+            if (fault) {
+                if (watch.recovered || !watch.needs_retrain || watch.cause == "alignment loss") {
+                    const Time disturbed = watch.cause == "alignment loss" ? watch.disturbed_at : due;
                     watch = RegionWatch{};
+                    watch.disturbed_at = disturbed;
                     watch.needs_retrain = true;
-                    watch.disturbed_at = due;
-                    watch.cause = plan.fault[region] == Fault::crc_error ? "CRC error" : "lost lane";
+                    watch.cause = plan.fault[region] == Fault::crc_error ? "CRC error"
+                                : plan.fault[region] == Fault::lost_lane ? "lost lane" : "lane move";
                 }
                 watch.good_run = 0;
-                link.aligned = is_aligned;
-                link.link_error = true;
-            } else if (watch.recovered) {
-                if (is_bad || !is_aligned)
-                    problems.push_back("region " + std::to_string(region) + (is_bad ? " bad" : " not aligned") +
-                                       " while it should be running");
-            } else {
+            } else if (!watch.recovered) {
                 watch.seen_unaligned |= !is_aligned;
                 if (!is_bad && is_aligned && (watch.seen_unaligned || !watch.needs_retrain)) {
                     if (watch.good_run++ == 0)
@@ -739,15 +1082,13 @@ private:
                 } else {
                     watch.good_run = 0;
                 }
-                link.aligned = is_aligned;
-                link.link_error = is_bad;
             }
         }
 
         // Model
         const l1t::BoardResult expected = l1t::run_board(event, settings_);
         if (expected.output != frame.bits)
-            describe_difference(expected, decoded, problems);
+            describe_difference(expected, decoded, frame.bits, problems);
 
         const bool counted = plan.event != -1;
         if (plan.event == -1)
@@ -758,10 +1099,11 @@ private:
         } else {
             if (counted)
                 ++event_failures_;
-            std::string text = "period " + std::to_string(slot) + " (" + describe(plan) + "):";
+            std::string text = "period " + std::to_string(slot) + " (" + describe(plan) + ", status " +
+                               hex_word(status, 12) + "):";
             for (const std::string &problem : problems)
                 text += " " + problem + ";";
-            fail(frame.start, text);
+            fail(frame.start, text, &problems);
         }
         plans_.erase(slot);
     }
@@ -787,7 +1129,7 @@ private:
     }
 
     void describe_difference(const l1t::BoardResult &expected, const l1t::DecodedOutput &seen,
-                             std::vector<std::string> &problems) const {
+                             const l1t::OutputFrame &seen_bits, std::vector<std::string> &problems) const {
         const l1t::DecodedOutput want = l1t::decode_output_frame(expected.output);
         auto hex = [](uint64_t value) {
             char text[24];
@@ -803,6 +1145,10 @@ private:
             problems.push_back("sums " + hex(seen.sums) + ", model " + hex(want.sums));
         if (want.status != seen.status)
             problems.push_back("status " + hex(seen.status) + ", model " + hex(want.status));
+        const uint64_t crc_seen = frame_field(seen_bits, 960, 48);
+        const uint64_t crc_want = frame_field(expected.output, 960, 48);
+        if (crc_seen != crc_want)
+            problems.push_back("CRC word " + hex(crc_seen) + ", model " + hex(crc_want));
         if (problems.empty())
             problems.push_back("frame bits differ outside the decoded fields");
     }
@@ -821,12 +1167,26 @@ private:
         return text;
     }
 
-    void fail(Time when, const std::string &what) {
+    // Failures are also counted by kind, with numbers and words masked
+    static std::string kind_of(const std::string &text) {
+        static const std::regex word("[0-9a-f]{8,}");
+        static const std::regex number("[+-]?[0-9]+(\\.[0-9]+)?");
+        return std::regex_replace(std::regex_replace(text, word, "W"), number, "N");
+    }
+
+    // The first three failures of each kind are printed
+    void fail(Time when, const std::string &what, const std::vector<std::string> *problems = nullptr) {
+        bool fresh = false;
+        if (problems)
+            for (const std::string &problem : *problems)
+                fresh |= ++kinds_[kind_of(problem)] <= 3;
+        else
+            fresh = ++kinds_[kind_of(what)] <= 3;
         ++failures_;
-        if (failures_ <= 40)
+        if (fresh && printed_ < 120) {
+            ++printed_;
             std::printf("FAIL at %.3f us: %s\n", to_us(when), what.c_str());
-        else if (failures_ == 41)
-            std::printf("FAIL further failures are counted only\n");
+        }
     }
 
     const Options &options_;
@@ -836,7 +1196,7 @@ private:
     l1t::Settings settings_;
     Time input_start_;
     std::array<Time, l1t::kRegions> region_starts_;
-    int reference_;
+    std::bitset<l1t::kRegions> outside_;
 
     Phase phase_ = Phase::training;
     std::map<int64_t, SlotPlan> plans_;
@@ -845,18 +1205,35 @@ private:
     int64_t first_running_ = 0;
     int64_t unsettled_until_ = -1;
     int64_t last_event_slot_ = -1;
+    int64_t move_slot_ = -1;
     int next_event_ = 0;
 
     std::array<RegionWatch, l1t::kRegions> watch_{};
+    std::array<std::vector<std::pair<Time, bool>>, l1t::kRegions> aligned_history_;
+    std::array<std::vector<Time>, l1t::kRegions> fault_times_;
+    std::vector<std::pair<int, Time>> losses_;
+    std::vector<std::pair<Time, Time>> resets_;
     Time reset_assert_ = -1, reset_release_ = -1;
     Time reset_time_ = 0, reset_applied_ = -1, release_time_ = 0, first_release_ = -1;
+    Time unlock_from_ = -1, unlock_until_ = -1;
+    bool measure_hit_ = false, awaiting_ = false;
+    Time awaited_from_ = 0;
+    int awaited_region_ = 0;
     bool resumed_ = false;
-    int64_t last_earlier_slot_ = -1;
-    int64_t last_data_slot_ = -1;
-    int earlier_phase_frames_ = 0;
-    int phase_moves_ = 0;
     Time resume_time_ = 0;
+    Time first_aligned_ = -1;
+    int first_aligned_region_ = -1;
+    bool late_start_failed_ = false;
     Time trained_at_ = -1;
+
+    // Phase in use, as the offset of T(e) from the period start
+    bool grid_valid_ = false;
+    Time grid_ = 0;
+    std::vector<std::pair<Time, Time>> grids_;
+    int phase_moves_ = 0;
+    int idle_since_data_ = 0;
+    int64_t last_data_slot_ = -1;
+    std::vector<std::pair<int64_t, bool>> pending_missing_;
     int64_t last_number_slot_ = -1;
     uint8_t last_number_ = 0;
 
@@ -871,6 +1248,8 @@ private:
     int data_frames_ = 0, idle_frames_ = 0, idle_periods_ = 0, reserved_frames_ = 0;
     int excused_missing_ = 0, excused_faults_ = 0;
     int event_passes_ = 0, event_failures_ = 0, failures_ = 0;
+    std::map<std::string, int> kinds_;
+    int printed_ = 0;
     Time last_report_ = 0;
 };
 
@@ -889,43 +1268,40 @@ struct Clock {
 // ============================================================================
 // Lane setup
 // ============================================================================
-// Arrival of each region in link cycles, the mistimed one included
-std::array<int, l1t::kRegions> arrivals(const Options &options) {
-    std::array<int, l1t::kRegions> cycles = options.offsets;
+// Arrival of each region in UI, the mistimed one included
+std::array<double, l1t::kRegions> arrivals(const Options &options) {
+    std::array<double, l1t::kRegions> ui{};
+    for (int region = 0; region < l1t::kRegions; ++region)
+        ui[region] = 4.0 * options.offsets[region] + options.arrival_ui[region];
     if (options.mistimed_region >= 0)
-        cycles[options.mistimed_region] += options.mistimed_cycles;
-    return cycles;
+        ui[options.mistimed_region] += 4.0 * options.mistimed_cycles;
+    return ui;
+}
+
+bool never_aligns(const Options &options, int region) {
+    return options.silent[size_t(region)] ||
+           (options.stuck_lane >= 0 && options.stuck_lane / kRegionLanes == region);
 }
 
 // The board's rule (specification 4.2): the region with the most regions
 // within 2 link cycles of its own arrival gives the phase, ties to the lower
-// number. The bench accepts only arrivals where the rule cannot depend on
-// lane skew or clock phase, every region within one link cycle of the
-// chosen one or at least four away.
-int reference_region(const Options &options) {
-    const std::array<int, l1t::kRegions> cycles = arrivals(options);
+// number. Regions 3 link cycles or more from it lie outside its window.
+int reference_region(const Options &options, std::bitset<l1t::kRegions> &outside) {
+    const std::array<double, l1t::kRegions> ui = arrivals(options);
     int best = 0, best_count = 0;
     for (int region = 0; region < l1t::kRegions; ++region) {
-        if (options.silent[size_t(region)])
+        if (never_aligns(options, region))
             continue;
         int count = 0;
         for (int other = 0; other < l1t::kRegions; ++other)
-            count += !options.silent[size_t(other)] && std::abs(cycles[other] - cycles[region]) <= 2;
+            count += !never_aligns(options, other) && std::fabs(ui[other] - ui[region]) <= 8.5;
         if (count > best_count) {
             best = region;
             best_count = count;
         }
     }
-    for (int region = 0; region < l1t::kRegions; ++region) {
-        if (options.silent[size_t(region)])
-            continue;
-        const int apart = std::abs(cycles[region] - cycles[best]);
-        if (apart > 1 && apart < 4)
-            usage("region " + std::to_string(region) + " lies " + std::to_string(apart) +
-                  " link cycles from the phase region " + std::to_string(best) + ", where the rule is not exact");
-        if (apart >= 4 && region != options.mistimed_region)
-            usage("region " + std::to_string(region) + " lies outside the window and is not the mistimed region");
-    }
+    for (int region = 0; region < l1t::kRegions; ++region)
+        outside[size_t(region)] = std::fabs(ui[region] - ui[best]) >= 11.5;
     if (options.mistimed_region == best)
         usage("the mistimed region would give the phase");
     return best;
@@ -933,17 +1309,23 @@ int reference_region(const Options &options) {
 
 LaneSetup lane_setup(const Options &options) {
     LaneSetup setup;
-    setup.offset_cycles = arrivals(options);
+    const std::array<double, l1t::kRegions> ui = arrivals(options);
+    std::array<Time, l1t::kRegions> fraction{};
+    for (int region = 0; region < l1t::kRegions; ++region) {
+        setup.offset_ui[region] = int(std::floor(ui[region]));
+        fraction[region] = Time(std::llround((ui[region] - std::floor(ui[region])) * 12500.0 / 7.0));
+    }
     setup.drift_step = options.drift_step;
     setup.drift_limit = options.drift_limit;
     l1t::Random random(options.seed * 7919 + 13);
     for (int lane = 0; lane < kInputLanes; ++lane)
-        setup.skew[lane] = options.max_skew > 0 ? random.integer(0, int(options.max_skew)) : 0;
+        setup.skew[lane] = (options.max_skew > 0 ? random.integer(0, int(options.max_skew)) : 0) +
+                           fraction[lane / kRegionLanes];
 
     // Lane 0 of any region can carry the latency reference, so its skew sets
     // its phase against the UI grid and it never drifts
     for (int region = 0; region < l1t::kRegions; ++region)
-        setup.skew[kRegionLanes * region] = options.input_phase;
+        setup.skew[kRegionLanes * region] = options.input_phase + fraction[region];
 
     for (int chosen = 0; chosen < std::min(options.drifting_lanes, kInputLanes - l1t::kRegions);) {
         const int lane = random.integer(1, kInputLanes - 1);
@@ -954,7 +1336,6 @@ LaneSetup lane_setup(const Options &options) {
     }
     return setup;
 }
-
 
 }  // namespace
 }  // namespace toptb
@@ -969,8 +1350,14 @@ int main(int argc, char **argv) {
     context->debug(0);
     context->randReset(2);
 
+    // An RTL error is counted as a failure and the run goes on, so the
+    // frames around it are still checked
+    context->errorLimit(1000000);
+    context->fatalOnError(false);
+
     const Options options = parse_options(argc, argv);
-    const int phase_region = reference_region(options);
+    std::bitset<l1t::kRegions> outside;
+    const int phase_region = reference_region(options, outside);
 
     std::vector<Event> events;
     try {
@@ -989,11 +1376,11 @@ int main(int argc, char **argv) {
     const LaneSetup setup = lane_setup(options);
     std::array<Time, l1t::kRegions> region_starts{};
     for (int region = 0; region < l1t::kRegions; ++region)
-        region_starts[size_t(region)] = input_start + ui_time(4 * setup.offset_cycles[region]) +
+        region_starts[size_t(region)] = input_start + ui_time(setup.offset_ui[region]) +
                                         setup.skew[kRegionLanes * region];
     const Time reference_start = region_starts[size_t(phase_region)];
 
-    Scenario scenario(options, std::move(events), input_start, region_starts, phase_region);
+    Scenario scenario(options, std::move(events), input_start, region_starts, outside);
     scenario.start(release);
     InputLanes inputs([&](int64_t slot) -> const SlotPlan & { return scenario.plan(slot); },
                       input_start, setup);
@@ -1008,10 +1395,10 @@ int main(int argc, char **argv) {
     OutputLanes outputs([&](const OutputLanes::Frame &frame) { scenario.on_frame(frame); },
                         [&](const std::string &what) { scenario.on_fault(now, what); });
 
-    std::printf("inputs from %.3f us, phase region %d, first reference bit at %lld ps, arrivals", to_us(input_start),
-                phase_region, (long long)reference_start);
-    for (int offset : setup.offset_cycles)
-        std::printf(" %d", offset);
+    std::printf("inputs from %.3f us, phase region %d, first reference bit at %lld ps, arrivals (UI)",
+                to_us(input_start), phase_region, (long long)reference_start);
+    for (int region = 0; region < l1t::kRegions; ++region)
+        std::printf(" %.2f", to_ui(region_starts[size_t(region)] - input_start));
     std::printf(", %zu drifting lanes\n", setup.drifting.count());
 
     top->ref_clk = 0;
@@ -1027,6 +1414,8 @@ int main(int argc, char **argv) {
     const Time limit = Time(options.time_limit_us * 1e6);
     const auto wall_start = std::chrono::steady_clock::now();
     bool reset_released = false;
+    int errors_seen = 0;
+    unsigned aligned_seen = 0;
     while (!scenario.done()) {
         Time next = std::min({reference.next(), oscillator.next(), ethernet.next(),
                               inputs.next_time(), scenario.next_reset_event(),
@@ -1063,6 +1452,16 @@ int main(int argc, char **argv) {
             top->rx = inputs.apply(now);
 
         top->eval();
+        if (context->errorCount() > errors_seen) {
+            scenario.on_assertion(now, context->errorCount() - errors_seen);
+            errors_seen = context->errorCount();
+            context->gotFinish(false);
+        }
+        if (top->receiver_aligned != aligned_seen) {
+            aligned_seen = top->receiver_aligned;
+            scenario.on_aligned(now, aligned_seen);
+        }
+        scenario.on_phase_tap(now, top->phase_awaiting, top->phase_region, top->left_lock);
         outputs.sample(now, top->tx);
         scenario.sweep(now);
     }

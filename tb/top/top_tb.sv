@@ -1,5 +1,5 @@
 // ============================================================================
-// top_tb.sv : board top, PHY pull-up, divider edges and phases
+// top_tb.sv : board top, PHY pull-up, internal taps, divider edges
 // ============================================================================
 module top_tb (
   input  logic        ref_clk,
@@ -15,7 +15,13 @@ module top_tb (
   output logic        rgmii_tx_ctl,
   output logic [3:0]  rgmii_txd,
   output logic        phy_mdc,
-  output logic        phy_reset_n
+  output logic        phy_reset_n,
+
+  // Internal state read by the harness
+  output logic [5:0]  receiver_aligned,
+  output logic        phase_awaiting,
+  output logic [2:0]  phase_region,
+  output logic        left_lock
 );
 
   wire phy_mdio;
@@ -39,6 +45,17 @@ module top_tb (
     .phy_mdio      (phy_mdio),
     .phy_reset_n   (phy_reset_n)
   );
+
+  // ==========================================================================
+  // Internal taps
+  // ==========================================================================
+  for (genvar region = 0; region < 6; region++) begin : g_tap
+    assign receiver_aligned[region] = board.core.g_region[region].receiver.aligned;
+  end
+
+  assign phase_awaiting = board.core.phase.awaiting;
+  assign phase_region   = board.core.phase.phase_region;
+  assign left_lock      = board.clocks.left_lock;
 
   // ==========================================================================
   // Divider start edges
