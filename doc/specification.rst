@@ -202,12 +202,16 @@ lies within 8 UI of F(a), modulo 252 UI (a counts itself). The engine counts
 N(a) for one region per engine cycle, in board cycles 1 to 6 of each event
 period, and holds back new reports from the last board cycle of the period
 before until the counts are done, so that every count of a period sees the
-same values. The region with the largest N(a) is found, with ties to the lower
-region number. The event phase is taken from it at the end of the first period
-whose counts include every region, or 16 event periods after the first report,
-whichever is first. Until the chosen region reports again, the choice follows
-the largest N(a) of each period, so a region that reported once and went quiet
-is not waited for.
+same values. The region with the largest N(a) is found, with ties to the
+lower region number, once among all kept regions and once among the regions
+that reported in this or the last event period (the pick). The event phase is
+taken from the pick at the end of the first period whose counts include every
+region, or 16 event periods after the first report, whichever is first. While
+the frame start of the phase region is awaited, after a take or a retake, the
+choice moves to the pick at the end of each period in which the pick's N is at
+least the N of the awaited region. A kept F(r) still counts in N of the
+others, so a region that is retrained, as after a reset of its receive side,
+supports the phase but is not waited for.
 
 The phase is retaken when, in 4 event periods running, the largest N(a)
 exceeds the N of the region that gives the phase. This happens when one

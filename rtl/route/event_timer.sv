@@ -148,19 +148,42 @@ module event_timer
 
   assign known = fresh | stale;
 
+  // Regions heard in this or the last period. Only such a region is taken
+  // or awaited for a frame start, while a kept start still counts in the
+  // groups, so a region that is retrained goes on supporting the phase.
+  logic [REGIONS-1:0] heard, heard_last, reporting;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      heard      <= '0;
+      heard_last <= '0;
+    end else if (board_wrap) begin
+      heard      <= report_seen;
+      heard_last <= heard;
+    end else
+      heard <= heard | report_seen;
+
+  assign reporting = heard | heard_last;
+
   // ==========================================================================
   // Majority
   // ==========================================================================
   // Board cycles 1 to 6 count N(a) for region a = cycle - 1, the kept regions
   // whose start lies within 8 UI of a's. The largest N wins, ties to the
-  // lower region, and the result stands at the end of the period. Cycle 7
+  // lower region, and the result stands at the end of the period. The best
+  // of all kept regions decides a retake, and the best of the regions heard
+  // lately (the pick) is the one whose report can be awaited. Cycle 7
   // compares the starts with the phase time instead, for retraining. The
   // start compared with the others is picked a cycle ahead.
   logic [2:0]         phase_region, scan_region, count, best_count, best_region, support;
-  logic [2:0]         counted_region, counted;
-  logic               scan_valid, check_cycle, counted_valid, best_valid, counted_all, larger;
+  logic [2:0]         counted_region, counted, pick_count, pick_region;
+  logic               scan_valid, check_cycle, counted_valid, counted_all, larger;
+  logic               best_valid, best_better, pick_valid, pick_better;
   logic [REGIONS-1:0] close;
   board_time_t        reference;
+
+  assign best_better = !best_valid || counted > best_count;
+  assign pick_better = reporting[counted_region] && (!pick_valid || counted > pick_count);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -188,6 +211,7 @@ module event_timer
     if (reset) begin
       counted_valid <= 1'b0;
       best_valid    <= 1'b0;
+      pick_valid    <= 1'b0;
       support       <= '0;
       counted_all   <= 1'b0;
     end else begin
@@ -196,10 +220,13 @@ module event_timer
         counted_all <= known == '1;
       if (board_wrap) begin
         best_valid <= 1'b0;
+        pick_valid <= 1'b0;
         support    <= '0;
       end else if (counted_valid) begin
-        if (!best_valid || counted > best_count)
+        if (best_better)
           best_valid <= 1'b1;
+        if (pick_better)
+          pick_valid <= 1'b1;
         if (counted_region == phase_region)
           support <= counted;
       end
@@ -208,9 +235,13 @@ module event_timer
   always_ff @(posedge clk) begin
     counted        <= count;
     counted_region <= scan_region;
-    if (counted_valid && (!best_valid || counted > best_count)) begin
+    if (counted_valid && best_better) begin
       best_count  <= counted;
       best_region <= counted_region;
+    end
+    if (counted_valid && pick_better) begin
+      pick_count  <= counted;
+      pick_region <= counted_region;
     end
   end
 
@@ -246,18 +277,20 @@ module event_timer
   logic [5:0]  release_cycle;
   logic [6:0]  since_wrap;
   board_time_t candidate_time, next_time, capture_value;
-  logic        candidate_valid, capture_hit, take, retake, accept, wrap, release_now, freezing;
+  logic        candidate_valid, capture_hit, follow, take, retake, accept, wrap, release_now, freezing;
 
   assign wrap   = locked && timer == 6'(EVENT_CYCLES - 1);
   assign larger = best_valid && best_count > support && best_region != phase_region;
 
-  assign take   = step == SEARCH && board_wrap && best_valid &&
+  assign take   = step == SEARCH && board_wrap && pick_valid &&
                   (counted_all || take_count == 5'(TAKE_PERIODS));
   assign retake = step == RUN && board_wrap && larger && retake_count == 3'(RETAKE_PERIODS - 1);
 
   // A frame start asked for is used at once, and a change of the running
   // region's frame start once two captures agree on it
   assign capture_hit   = report_seen[phase_region] && board_ready && step != SEARCH;
+  assign follow        = awaiting && board_wrap && pick_valid && pick_count >= support &&
+                         pick_region != phase_region && !capture_hit;
   assign capture_value = start[phase_region];
   assign accept        = capture_hit && !pending &&
                          (awaiting || candidate_valid && capture_value == candidate_time &&
@@ -295,16 +328,16 @@ module event_timer
         take_count <= take_count + 1'b1;
 
       if (take) begin
-        phase_region <= best_region;
+        phase_region <= pick_region;
         step         <= MEASURE;
         awaiting     <= 1'b1;
       end
 
-      // Until the chosen region's frame start comes, the choice follows the
-      // largest group, so a region that reported once and went quiet is
-      // not waited for
-      if (step == MEASURE && board_wrap && best_valid)
-        phase_region <= best_region;
+      // While a frame start is awaited, the choice moves to a region heard
+      // lately whose group is as large, so a region that went quiet, as in
+      // a reset of its receive side, is not waited for
+      if (follow)
+        phase_region <= pick_region;
 
       if (step == RUN && board_wrap)
         retake_count <= larger && !retake ? retake_count + 1'b1 : '0;
