@@ -149,17 +149,17 @@ rgmii_skews = [check("rgmii_rx", lambda name=name: rgmii_input(name)) for name i
 # ----------------------------------------------------------------------------
 # RGMII transmit
 # ----------------------------------------------------------------------------
-def rgmii_output(name):
+def output_path(group, name, clock_port):
     logic = output_logic(name)
     cell = pad(name)
-    record("rgmii_tx", logic.name + " IOLDO", "pad " + name,
+    record(group, logic.name + " IOLDO", "pad " + name,
            route_delay(port_net(cell, "IOLDO"), cell, "IOLDO"))
-    driver, port, clock, buffers = arrival(logic, "CLK")
-    record("rgmii_tx", source_name(driver, port), logic.name + " CLK", clock, " ".join(buffers))
+    driver, port, clock, buffers = arrival(logic, clock_port)
+    record(group, source_name(driver, port), logic.name + " " + clock_port, clock, " ".join(buffers))
 
 
 for name in RGMII_OUTPUTS:
-    check("rgmii_tx", lambda name=name: rgmii_output(name))
+    check("rgmii_tx", lambda name=name: output_path("rgmii_tx", name, "CLK"))
 
 # ----------------------------------------------------------------------------
 # LVDS lanes
@@ -172,19 +172,10 @@ def lane_input(name):
     record("lane_rx", source_name(driver, port), logic.name + " ECLK", clock, " ".join(buffers))
 
 
-def lane_output(name):
-    logic = output_logic(name)
-    cell = pad(name)
-    record("lane_tx", logic.name + " IOLDO", "pad " + name,
-           route_delay(port_net(cell, "IOLDO"), cell, "IOLDO"))
-    driver, port, clock, buffers = arrival(logic, "ECLK")
-    record("lane_tx", source_name(driver, port), logic.name + " ECLK", clock, " ".join(buffers))
-
-
 for name in LANE_INPUTS:
     check("lane_rx", lambda name=name: lane_input(name))
 for name in LANE_OUTPUTS:
-    check("lane_tx", lambda name=name: lane_output(name))
+    check("lane_tx", lambda name=name: output_path("lane_tx", name, "ECLK"))
 
 # ----------------------------------------------------------------------------
 # Report
