@@ -5,8 +5,8 @@ Two whole-board runs on the RTL of 7fd2c03 (synthesized once, seed 1, nextpnr
 commit, the engine bands alone. The second added one rectangular region,
 X 110 to 124 and Y 50 to 76, holding the output buffer, the framer, the frame
 timer and the eight output lanes (1,323 cells). The region overlaps the inner
-edge of the engine 3 and engine 4 bands. It became the committed floorplan in
-the commit after this record's runs.
+edge of the engine 3 and engine 4 bands. It is the committed floorplan from
+e357cab on.
 
 ## 1 Cause
 
