@@ -813,9 +813,10 @@ and send idle frames, with the same event number and in step with the jet
 lanes, each frame starting at the same UI, until it is built.
 
 At a phase change (section 4.2) the frame of the last event on the old phase
-is sent complete, and no later frame starts on the old phase. Frames on the
-new phase start in the first slot that begins after the last bit of that
-frame. One or two idle frames, numbered just below the first event on the
+is sent complete, and no later frame starts on the old phase. The first frame
+on the new phase starts in the first slot whose beat 0 comes at least one link
+cycle after the last beat of that frame, or directly after it when both frames
+have the same UI shift. One or two idle frames, numbered just below the first event on the
 new phase, come ahead of its frame.
 
 Every output lane is held low between frames. A frame follows the one before

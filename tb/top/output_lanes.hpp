@@ -42,8 +42,11 @@ public:
 
     void sample(Time time, uint8_t pins) {
         const uint8_t changed = pins ^ pins_;
-        if (!changed)
+        if (!changed) {
+            if (anchored_ && time >= next_settle_)
+                settle(time);
             return;
+        }
         if (!anchored_) {
             anchor_ = time;
             anchored_ = true;
@@ -61,6 +64,22 @@ public:
     }
 
     Time grid_time(int64_t ui) const { return anchor_ + ui_time(ui); }
+
+    // Bits are also made final once an edge at their UI would have shown,
+    // because a lane held low after a frame has no edge to close it. The last
+    // frame before a gap would otherwise reach the checks only when the next
+    // frame starts, after its period had been resolved as missing.
+    void settle(Time time) {
+        next_settle_ = time + ui_time(4);
+        const Time margin = ui_time(1) / 5 + ui_time(1);
+        if (time - anchor_ < margin)
+            return;
+        const int64_t ui = (time - anchor_ - margin) * 7 / 12500;
+        for (int lane = 0; lane < kOutputLanes; ++lane)
+            extend(lane, ui, pins_ >> lane & 1);
+        for (int group = 0; group < 2; ++group)
+            align(group);
+    }
 
 private:
     struct Lane {
@@ -165,6 +184,7 @@ private:
     bool anchored_ = false;
     Time anchor_ = 0;
     uint8_t pins_ = 0;
+    Time next_settle_ = 0;
     std::array<Lane, kOutputLanes> lanes_{};
     std::array<Group, 2> groups_{};
 };

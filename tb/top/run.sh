@@ -106,9 +106,9 @@ case $mode in
       "window_early_3|$mix --seed 16 --offsets 3,3,3,3,3,0 --time-limit-us 3000"
       "window_late_2|$mix --seed 17 --offsets 0,0,0,0,0,2 --time-limit-us 3000"
       "window_early_2|$mix --seed 18 --offsets 2,2,2,2,2,0 --time-limit-us 3000"
-      "side_reset|$mix --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1225.95:1"
+      "side_reset|$mix --offsets 0,0,0,0,0,0 --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1231.6:1"
       "side_reset_retake|$mix --seed 31 --offsets 0,0,0,0,0,0 --mistimed 2:5 --first-region 2:1400
-        --phase-changes 1 --time-limit-us 7000 +ehxplll_unlock=left_pll:3000:1"
+        --phase-changes 1 --time-limit-us 7000 +ehxplll_unlock=left_pll:2580.0:1"
       "first_frames|$mix --seed 19 --offsets 0,0,0,0,0,0 --arrival-ui 0,0.3,0.6,0.2,0.5,0.8 --board-reset 10
         --time-limit-us 5000"
       "stuck_lane|--random 60 --seed 17 --stuck-lane 7 --time-limit-us 3000"
@@ -157,7 +157,7 @@ case $mode in
       "window_early_2_left|$mix --seed 44 --offsets 2,0,2,2,2,2 --time-limit-us 3000 +left_start_edge=1
         +ehxplll_late=2"
       "window_late_2_tx|$mix --seed 45 --offsets 0,0,2,0,0,0 --time-limit-us 3000 +tx_start_edge=1"
-      "side_reset_later|$mix --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1226.0:2"
+      "side_reset_later|$mix --offsets 0,0,0,0,0,0 --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1231.7:2"
       "stuck_lane_right|--random 60 --seed 47 --stuck-lane 26 --silent 0 --time-limit-us 3000"
     ) ;;
 esac

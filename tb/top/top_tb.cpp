@@ -78,6 +78,8 @@ struct Options {
     double recovery_limit_us = 2000.0;
     bool print_latency       = false;
     bool print_aligned       = false;
+    double print_frames_from_us = -1.0;
+    double print_frames_to_us   = -1.0;
 };
 
 [[noreturn]] void usage(const std::string &problem) {
@@ -203,6 +205,13 @@ Options parse_options(int argc, char **argv) {
                     options.error_frames = std::stoi(value.substr(second + 1));
             }
             else if (name == "--stuck-lane")        options.stuck_lane = std::stoi(value);
+            else if (name == "--print-frames") {
+                const size_t colon = value.find(':');
+                if (colon == std::string::npos)
+                    usage("--print-frames takes FROM:TO in us");
+                options.print_frames_from_us = std::stod(value.substr(0, colon));
+                options.print_frames_to_us = std::stod(value.substr(colon + 1));
+            }
             else if (name == "--max-skew-ps")       options.max_skew = std::stoll(value);
             else if (name == "--drifting-lanes")    options.drifting_lanes = std::stoi(value);
             else if (name == "--drift-step-ps")     options.drift_step = std::stoll(value);
@@ -464,15 +473,15 @@ public:
     }
 
     void on_phase_tap(Time now, bool awaiting, int region, bool left_lock) {
-        // The window counts only once region 0 has aligned since the reset,
-        // and so has reported
-        if (awaiting && region == 0 && !left_lock && !measure_hit_ &&
-            aligned_somewhere(0, release_time_ + 1, now)) {
+        // The window counts only once the awaited region of the left side
+        // has aligned since the reset, and so has reported
+        if (awaiting && region < 3 && !left_lock && !measure_hit_ &&
+            aligned_somewhere(region, release_time_ + 1, now)) {
             measure_hit_ = true;
             char line[160];
             std::snprintf(line, sizeof line,
-                          "side reset: left PLL unlocked at %.3f us while the frame start of region 0 was awaited",
-                          to_us(now));
+                          "side reset: left PLL unlocked at %.3f us while the frame start of region %d was awaited",
+                          to_us(now), region);
             recoveries_.push_back(line);
         }
         if (awaiting && !awaiting_)
@@ -498,6 +507,12 @@ public:
         }
         jet_frames_[frame.start_ui] = {decoded.event_number, frame.start};
         match_reserved(frame.start_ui);
+        if (printed_frame(frame.start))
+            std::printf("frame at %.3f us (UI %lld): header %s, event %u, %s, sync %s, CRC %s, CRC word %s\n",
+                        to_us(frame.start), (long long)frame.start_ui,
+                        hex_word(frame_field(frame.bits, 32, 16), 4).c_str(), unsigned(decoded.event_number),
+                        decoded.idle ? "idle" : "data", decoded.sync_ok ? "ok" : "bad",
+                        decoded.crc_ok ? "ok" : "bad", hex_word(frame_field(frame.bits, 960, 48), 12).c_str());
 
         if (!decoded.sync_ok || !decoded.crc_ok) {
             if (cut_by_reset(frame.start))
@@ -576,7 +591,7 @@ public:
         fail_pending();
         check_losses(now, true);
         if (!options_.unlock_pll.empty() && options_.unlock_pll == "left_pll" && !measure_hit_)
-            fail(now, "the left PLL lock window missed every frame-start measurement of region 0");
+            fail(now, "the left PLL lock window missed every frame-start measurement of a left-side region");
 
         if (trained_at_ >= 0)
             std::printf("training: every region aligned %.1f us after the reset was released\n",
@@ -639,6 +654,11 @@ private:
         for (int b = 0; b < width; ++b)
             value = value << 1 | uint64_t(bits[size_t(first + b)]);
         return value;
+    }
+
+    bool printed_frame(Time start) const {
+        return options_.print_frames_to_us >= 0 && to_us(start) >= options_.print_frames_from_us &&
+               to_us(start) <= options_.print_frames_to_us;
     }
 
     static std::string hex_word(uint64_t value, int digits) {
@@ -732,10 +752,11 @@ private:
         return start + kFramePs >= reset_time_ && (!resumed_ || start < resume_time_);
     }
 
-    // A frame that a board reset cut short
+    // A frame that a board reset cut short. The end of a reset still
+    // asserted is INT64_MAX, so no margin is added to it.
     bool cut_by_reset(Time start) const {
         for (const auto &reset : resets_)
-            if (start + kFramePs > reset.first && start < reset.second + kFramePs)
+            if (start + kFramePs > reset.first && start - kFramePs < reset.second)
                 return true;
         return false;
     }
@@ -789,7 +810,7 @@ private:
             }
             bool cause = false;
             for (const auto &reset : resets_)
-                cause |= when >= reset.first && when <= reset.second + 50000000;
+                cause |= when >= reset.first && when - 50000000 <= reset.second;
             for (Time sent : fault_times_[region])
                 cause |= when >= sent && when <= sent + 4 * kFramePs;
             if (unlock_until_ > 0 && region < 3)
@@ -935,18 +956,30 @@ private:
         resolve(slot, frame, decoded, frame.start - lane0_start(followed, slot, before_move), offset);
     }
 
-    // A change of phase: at most --phase-changes of them per start or reset,
-    // and at most two event periods without a data frame
+    // Periods without a data frame at a change of phase. The first event on
+    // the new phase starts 108 to 143 engine cycles after the last one, on an
+    // engine edge up to 7 UI after its T(e) + 9 UI. A move later by less than
+    // 119 UI (17 cycles) keeps that below 126 cycles and may skip two periods,
+    // and every other move may skip three.
+    static constexpr double kTwoPeriodMoveUi = 119.0;
+
+    static int64_t periods_allowed(double move_ui) {
+        return move_ui >= 0.0 && move_ui < kTwoPeriodMoveUi ? 2 : 3;
+    }
+
+    // A change of phase: at most --phase-changes of them per start or reset
     void phase_moved(Time start, int64_t slot, int region, Time offset) {
         ++phase_moves_;
         const int64_t skipped = slot - last_data_slot_ - 1;
+        const double move = to_ui(offset - grid_);
+        const int64_t allowed = periods_allowed(move);
         char line[240];
         std::snprintf(line, sizeof line,
                       "phase change: to region %d, %+.2f UI, %lld periods without data and %d idle frames before period %lld",
-                      region, to_ui(offset - grid_), (long long)skipped, idle_since_data_, (long long)slot);
+                      region, move, (long long)skipped, idle_since_data_, (long long)slot);
         recoveries_.push_back(line);
-        if (skipped > 2 || int64_t(pending_missing_.size()) > 2)
-            fail(start, std::string(line) + ", more than two periods");
+        if (skipped > allowed || int64_t(pending_missing_.size()) > allowed)
+            fail(start, std::string(line) + ", more than " + std::to_string(allowed) + " periods");
         if (phase_moves_ > options_.phase_changes)
             fail(start, std::string(line) + ", more than " + std::to_string(options_.phase_changes) +
                             " changes since the last start");
@@ -960,8 +993,9 @@ private:
             ++excused_missing_;
             apply_reset(due);
         } else {
+            // Up to three may still belong to a change of phase
             pending_missing_.push_back({slot, plans_[slot].event != -1});
-            if (pending_missing_.size() > 2)
+            if (pending_missing_.size() > 3)
                 fail_pending();
         }
         plans_.erase(slot);
@@ -1089,6 +1123,9 @@ private:
         const l1t::BoardResult expected = l1t::run_board(event, settings_);
         if (expected.output != frame.bits)
             describe_difference(expected, decoded, frame.bits, problems);
+        if (printed_frame(frame.start))
+            std::printf("frame at %.3f us: period %lld, %s the model's frame\n", to_us(frame.start),
+                        (long long)slot, expected.output == frame.bits ? "equal to" : "differs from");
 
         const bool counted = plan.event != -1;
         if (plan.event == -1)
