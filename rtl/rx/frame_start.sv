@@ -62,15 +62,34 @@ module frame_start
   // Label of the report cycle plus the bit position, less 4 UI for the
   // delayed copy. A region reports MARKER_BEAT link cycles after its own
   // view of the event phase, so the label already leaves out the 4 A(r) UI
-  // of its arrival offset.
-  logic              hit;
+  // of its arrival offset. The label and the match are registered, then
+  // summed, then wrapped into the period, because the history taps lie
+  // beside the lane and the capture beside the crossing.
+  logic              hit_taken, early_taken, hit_summed;
+  logic [1:0]        offset_taken;
+  logic [4:0]        period_taken, period_summed, period_before, period_after;
+  logic [3:0]        fine_taken;
   logic signed [5:0] fine_sum;
-  logic [4:0]        period_before;
 
-  assign hit      = report_rise && label_valid && (near[2] || far[2]);
-  assign fine_sum = near[2] ? 6'(fine) + 6'(near[1:0]) : 6'(fine) + 6'(far[1:0]) - 6'd4;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      hit_taken  <= 1'b0;
+      hit_summed <= 1'b0;
+    end else begin
+      hit_taken  <= report_rise && label_valid && (near[2] || far[2]);
+      hit_summed <= hit_taken;
+    end
 
-  assign period_before = period == '0 ? 5'(EVENT_PERIODS - 1) : period - 1'b1;
+  always_ff @(posedge clk) begin
+    early_taken   <= !near[2];
+    offset_taken  <= near[2] ? near[1:0] : far[1:0];
+    period_taken  <= period;
+    fine_taken    <= fine;
+    fine_sum      <= 6'(fine_taken) + 6'(offset_taken) - (early_taken ? 6'd4 : 6'd0);
+    period_summed <= period_taken;
+    period_before <= period_taken == '0 ? 5'(EVENT_PERIODS - 1) : period_taken - 1'b1;
+    period_after  <= next_period(period_taken);
+  end
 
   // ==========================================================================
   // Capture towards the engine
@@ -87,17 +106,17 @@ module frame_start
       capture_valid  <= 1'b0;
       capture_time   <= '0;
     end else begin
-      flip <= hit;
+      flip <= hit_summed;
       if (flip)
         capture_toggle <= !capture_toggle;
-      if (hit) begin
+      if (hit_summed) begin
         capture_valid <= 1'b1;
         if (fine_sum < 6'sd0)
           capture_time <= {period_before, 4'(fine_sum + 6'(PERIOD_UI))};
         else if (fine_sum >= 6'(PERIOD_UI))
-          capture_time <= {next_period(period), 4'(fine_sum - 6'(PERIOD_UI))};
+          capture_time <= {period_after, 4'(fine_sum - 6'(PERIOD_UI))};
         else
-          capture_time <= {period, fine_sum[3:0]};
+          capture_time <= {period_summed, fine_sum[3:0]};
       end
     end
 
