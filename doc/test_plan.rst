@@ -27,14 +27,19 @@ Matching study              physics target, 10,000 events    matching_study
 Primitive models            ECP5 clock and I/O models        tests/primitives
 Engine testbench            region_engine against the model  tb/engine/run.sh
 Receive testbench           lanes, receivers, router, late   tb/rx/run.sh
-                            frame starts, dropped alignment,
-                            captures cleared by a reset
+                            frame starts, dropped
+                            alignment, captures cleared by
+                            a reset
 Back-end testbench          axis, stitcher, sorter, framer   tb/back/run.sh
 Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
                             drop rules, resets of each side
                             (eth_tx during a response), ARP
                             behind a request
-Board testbench             orangery_top from pins to pins   tb/top/run.sh
+Board testbench             orangery_top from pins to pins,  tb/top/run.sh
+                            start-up phase, lane 0 moving a
+                            UI, retakes, arrival window
+                            edges, left PLL lock loss, first
+                            frames, a lane never toggling
 Board testbench, long runs  divider start edges, engine      tb/top/run.sh long
                             clock phase, phase region, a
                             mistimed region aligned first
@@ -78,7 +83,9 @@ Spy and playback (DR10)                100 events played back per region and
                                        bus
 Resets of each domain alone            the outcomes of specification 14.2 in
                                        mid-traffic and an access in the first
-                                       cycle after each reset
+                                       cycle after each reset (the board
+                                       testbench covers a left PLL lock loss
+                                       only)
 Host targets in the datapath           STATUS, RETRAIN, settings, counters
                                        and tables reached through the host,
                                        the RESET status from a domain in
