@@ -38,8 +38,9 @@ Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
 Board testbench             orangery_top from pins to pins,  tb/top/run.sh
                             start-up phase, lane 0 moving a
                             UI, retakes, arrival window
-                            edges, left PLL lock loss, first
-                            frames, a lane never toggling
+                            edges, left PLL lock loss,
+                            first frames, a lane never
+                            toggling
 Board testbench, long runs  divider start edges, engine      tb/top/run.sh long
                             clock phase, phase region, a
                             mistimed region aligned first
