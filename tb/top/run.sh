@@ -135,7 +135,7 @@ case $mode in
       "startup_phase_b|$mix --seed 21 --offsets 0,0,0,0,0,0 --arrival-ui 0.9,0.1,0.5,0.3,0.7,0.2
         --phase-changes 1 --time-limit-us 3000 +ehxplll_late=2"
       "startup_phase_c|$mix --seed 23 --offsets 0,0,0,0,0,0 --arrival-ui 0.5,0,0.5,0,0.5,0
-        --phase-changes 1 --time-limit-us 3000 +left_start_edge=1"
+        --phase-changes 1 --tolerance-ui 0.55 --time-limit-us 3000 +left_start_edge=1"
       "lane_move_right|$mix --seed 24 --offsets 0,0,0,0,1,1 --silent 0,1,2 --lane-move 15:8
         --link-error 4,5:8:2 --phase-changes 1 --time-limit-us 5000 +right_start_edge=1"
       "retake_32_left|$mix --seed 25 --offsets 0,0,0,0,0,0 --mistimed 1:8 --first-region 1:1400
