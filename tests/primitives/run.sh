@@ -50,7 +50,8 @@ fi
 
 for path in "$models"/*.v; do
     name=$(basename "$path" .v)
-    if verilator --lint-only --timing --sched-zero-delay -Wall --top-module "$name" "$path" \
+    # A model may build on another, which is then found by file name
+    if verilator --lint-only --timing --sched-zero-delay -Wall -y "$models" --top-module "$name" "$path" \
             > "$build/logs/lint_$name.log" 2>&1; then
         note "lint $name" PASS
     else
@@ -70,7 +71,7 @@ benches=(
     "tb_eclksyncb|ECLKSYNCB|"
     "tb_eclkbridgecs|ECLKBRIDGECS|"
     "tb_delayf|DELAYF|"
-    "tb_delayg|DELAYG|"
+    "tb_delayg|DELAYG DELAYF|"
     "tb_iddrx2f|IDDRX2F|"
     "tb_oddrx2f|ODDRX2F|"
     "tb_iddrx1f|IDDRX1F|"
