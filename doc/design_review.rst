@@ -281,6 +281,35 @@ specification and the test is planned.
        values to the UI, a capture cleared by a reset carries a clear valid
        bit, and aligned is the receiver's level held through two board
        periods (4.1, 4.2, 5.2).
-     - Board testbench, short run and the eight long runs including
-       mistimed_first (passing). Receive testbench with late frame starts,
-       dropped alignment and cleared captures (passing).
+     - Board testbench cases startup_phase, retake_20, retake_32,
+       mistimed_keeps, window_late and window_early at 2 and 3 link cycles,
+       side_reset, first_frames and stuck_lane, short and long sets
+       (passing). Receive testbench with late frame starts, dropped
+       alignment and cleared captures (passing).
+   * - DR30
+     - At a change of the event phase the transmit shift moved a cycle before
+       beat 0 and a frame could start inside the one before, the last event
+       on the old phase read its late words and status from the other half
+       of the elastic buffer, and the first event on the new phase could
+       start 88 cycles after the last one, while that event was still in the
+       engines.
+     - high
+     - The shift moves with beat 0 and a frame at another shift waits for
+       its next slot, the event count advances at every period end the
+       timer runs through, and the first event on the new phase starts 108
+       to 143 cycles after the last one (4.2, 11.6).
+     - Board testbench cases lane_move, retake_20, retake_32 and
+       side_reset_retake, every CRC and every frame around the change
+       against the model (passing). The engine's assertion allows an
+       off-cadence start only into empty engines.
+   * - DR31
+     - The host answered an ARP request that followed a request before that
+       request's response was started, so the transmitter changed frame type
+       mid-frame, and an eth_tx reset during a response lost the request
+       waiting behind it.
+     - medium
+     - An ARP request waits for the response ahead of it, the transmitter
+       takes no start while busy, and a reset sends only an access in
+       progress back to the first header entry (interface 4.6).
+     - Host testbench sweeps arp_behind_request and
+       tx_reset_during_response (passing).

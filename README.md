@@ -41,9 +41,10 @@ finish on a placement of 96 %.
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on a clean clone of commit 6116b41 with no HOME: 9 targets
-passed, 0 failed, in 16 minutes. Its pack reported 64,732 of 83,640 LUT
-sites and 35,640 flip-flops.
+`make ci` passed on a clean clone of commit 3bb117a with no HOME: 9 targets
+passed, 0 failed, in 12 minutes. Its pack reported 65,662 of 83,640 LUT
+sites, 36,124 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
+The pack fails when any resource is over capacity.
 
 ## Status
 
@@ -57,17 +58,19 @@ model that it ran. Targets are those of the requirements.
 | Host request protocol model-checked | met | 14,402 and 5,868 states, each broken rule caught | make model, fb075d4 |
 | Engine at 107 MHz out of context | met | 108.6, 112.3 and 113.1 MHz on seeds 1 to 3 | runs/2026-12-22-slice-fit.md, b7a02d4 |
 | Back end at 107 MHz out of context | met | 110.1, 109.4 and 114.7 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 99dc819 |
-| Receive logic at 187 MHz out of context (a third above 140 MHz) | met | 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 | runs/2026-12-22-first-route.md, 5a25bfe |
+| Receive logic at 187 MHz out of context (a third above 140 MHz) | met | region receiver 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 (5a25bfe); frame start 213.9 MHz on seed 1 | runs/2026-12-22-first-route.md; make ooc, 3bb117a |
 | Transmit side at 187 MHz out of context | open | 187.7, 187.7 and 185.1 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 7f12df7 |
-| Host at 167 MHz out of context | met | eth_rx 193.4, eth_tx 176.2 MHz (seed 1) | runs/2026-12-21-area-fit.md, c401f95 |
-| Unit testbenches against the model | met | engine, receive path, back end, host pass | make ci, 43459fe |
-| Every jet, sum and status word bit-exact at the pins | met in simulation | 2,669 events in the short run, CRC error and lost lane included; long runs 6,387 passed, 0 failed | tb/top short at 43459fe, long at a166e24 |
-| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840 UI on every frame of the short run and of the eight long runs, which move the divider edges, engine clock phase and phase region | tb/top, a166e24 |
-| No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 43459fe |
-| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 43459fe |
-| Every clock crossing listed and checked in the netlist | met, routed bounds open | 268 endpoints in 37 rows | make check-crossings, 43459fe |
-| Board fits the LFE5U-85F | met | 64,719 of 83,640 LUT sites (77 %), placed and routed on seed 1 at 87.2 % of the logic slices | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
-| Every clock met on the device, four seeds | open | seeds 1 to 3: engine_clk 83.4, 83.7 and 81.6 of 80 MHz, tx_sclk 89.1, 91.5 and 94.3 of 140 MHz, rx_sclk met on one seed of three, Ethernet clocks met | runs/2026-12-22-first-route.md, 88403cc with the flow of ddcda72 |
+| Host at 167 MHz out of context | met | eth_rx 188.3, eth_tx 187.9 MHz (seed 1) | make ooc UNIT=eth_host, 158c874 |
+| Unit testbenches against the model | met | engine 19,662, receive path 252,013, host 24 cases pass | make ci, 3bb117a |
+| Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 15 cases 5,924 passed, 0 failed; long set of 24 cases 9,751 passed, 0 failed | tb/top at 3bb117a, long at 3bb117a with the tolerance of 227d463 |
+| Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 3bb117a |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off (840 to 841 UI by specification 4.3) | tb/top, 3bb117a |
+| No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 2dcc1c1 |
+| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 3bb117a |
+| Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 3bb117a |
+| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad delays from the board run | FINAL_RECORD |
+| Board fits the LFE5U-85F | met | FINAL_FIT | FINAL_RECORD |
+| Every clock met on the device, four seeds | FINAL_STATE | FINAL_CLOCKS | FINAL_RECORD |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -75,19 +78,7 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. The board does not meet its link clocks on the device. The first routed
-   run (RTL of 88403cc) reaches 89.1, 91.5 and 94.3 MHz on tx_sclk against
-   140 MHz on seeds 1 to 3, and rx_sclk misses on seeds 1 and 3 by up to
-   0.8 ns (runs/2026-12-22-first-route.md). The worst paths are mostly
-   routing across the die: the transmit path from the framer to the output
-   buffer and back, a receiver pushed away from its pins, and a side's reset.
-   The RTL changes made since (one strobe per axis unit, the trainer's lane
-   register, a local reset per receiver and the transmit beat register) were
-   timed out of context only, and the whole board has not been routed with
-   them. Its placement at 6166865 estimates tx_sclk at 86.3 MHz. A floorplan that held the transmit side and two
-   receivers in boxes beside their pins did not reach the router (the record
-   gives both attempts), so the floorplan is back to the bands of the routed
-   run.
+1. FINAL_ISSUE1
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.
@@ -98,11 +89,13 @@ here too.
    word to its read at the earliest event start (C19), and 5.36 ns from the
    write of jet 0 to its sample at the latest start (C23). Both are of the
    order of a distributed RAM write and the fabric routing, and have no routed
-   bound yet.
+   bound yet. The C19 figure comes from the receive testbench before the
+   frame starts were measured per region, and was not measured again.
 4. The event phase follows the largest group of agreeing regions (DR14), but
    which region of a group gives it depends on the order in which the regions
    align. The frame start logic of each region (about 100 LUT sites)
-   repeats the lane-0 sync search of its receiver.
+   repeats the lane-0 sync search of its receiver, and with the window and
+   majority logic added 831 LUT sites and 252 flip-flops to the board.
 5. The requirements ask for up to six jets per engine. With six iterations the
    matching target cannot be met (97.08 %), so each engine runs eight on a
    6-cycle loop (specification 7.2). The arithmetic is in the matching record.
@@ -118,7 +111,11 @@ here too.
    in doc/test_plan.rst.
 8. The host runs at 1000 Mb/s only. A host program that restarts without its
    last identifier gets no response or another request's stored response,
-   and an eth_tx reset clears the last identifier (interface 4.6).
+   and an eth_tx reset clears the last identifier (interface 4.6). The
+   transmitter drops a start that comes while it is busy, and only a
+   simulation assertion reports it. An eth_tx reset just after a response
+   cuts the request behind it once that request has been checked, as
+   interface 4.6 gives for a request being carried out.
 9. Each axis unit takes 1,068 LUT sites against the estimate of 400. The
    E and F normalization shifters are about 360 LUT4 and the S zero count
    and mantissa about 160.
@@ -133,13 +130,13 @@ here too.
     pessimistic about unknown values than the RTL.
 14. Repeated code remains where the duplicates scan finds it: the two Murphi
     models repeat their type declarations, because rumur reads one file per
-    model, and the host transmitter spells out its frame byte positions case
-    by case. The scan also pairs short blocks of the same shape across the
-    RTL (port lists, two-stage synchronizers, the group and index decodes of
-    the axis unit), none of them an exact copy.
-15. Release items not yet run: place and route at four seeds with every clock
-    met, the long simulations with coverage, the netlist smoke test and the
-    bitstream.
+    model, the host transmitter spells out its frame byte positions case by
+    case, and the two receive benches instantiate the event timer alike. The
+    scan also pairs short blocks of the same shape across the RTL (port
+    lists, two-stage synchronizers, the group and index decodes of the axis
+    unit), none of them an exact copy.
+15. Release items not yet run: the long simulations with coverage, the
+    netlist smoke test and the bitstream. FINAL_ISSUE15
 16. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
     the pass path from the multiplier operands through the 85-bit lane adder
     into its distributed RAM.
@@ -159,12 +156,30 @@ here too.
     write of that word. The copy is never sent, because that beat goes to the
     lanes straight from the output buffer, but the register can go metastable.
     The transmit harness reaches 185.1 MHz on one seed of three against 187.
-22. A change of the event phase leaves the input frames of two event periods
-    unprocessed, and of three when the event start moves earlier by an engine
-    cycle or more, because an event may start off the 36-cycle cadence only
-    into empty region engines (specification 4.2). The board testbench fails
-    a change of the phase region that costs more than two periods without a
-    data frame, as every move away from a late mistimed region does
-    (--mistimed 0:8 with --first-region 0:400). Its runs with --first-region
-    0:40 take the phase once, after every region has aligned, so they do not
-    move it.
+21. A change of the event phase leaves the input frames of two event periods
+    unprocessed, and of three when the event start moves earlier, because an
+    event may start off the 36-cycle cadence only into empty region engines
+    (specification 4.2). For a move later by 119 to 125 UI the board
+    testbench's count of periods can differ from the board's event number by
+    one, and no case moves that far.
+22. The external interface budgets (interface 5) rest on assumed figures
+    where nextpnr has no model. It gives the DCCA, the primary clock network
+    and the delay lines no delay, so the difference between the network's
+    branches to the two reference PLLs (assumed below 0.1 ns) and the RGMII
+    receive clock's insertion delay (assumed 1.48 ns, which the 39-tap DELAYG
+    on the RGMII data inputs is set against) are not measured. The data-sheet
+    figures of the budgets have not been checked against the data sheet. The
+    LVDS output budget has 0.036 ns of margin. The PHY must add no transmit
+    clock delay (RGMII-RXID), which nothing on the board enforces.
+23. The board testbench checks the arrival window on lane 0 and leaves the
+    band from 8.5 to 11.5 UI unchecked. Arrival offsets other than 0 are not
+    exercised through the frame start logic. Its side-reset cases place the
+    lock window by the training times of the current RTL and fail with a
+    message when the window misses. After a phase change it checks only the
+    upper limits of missing periods and idle frames.
+24. A region that aligns again is reported bad for two to three events more
+    than it must be, because the router counts it aligned only after two
+    whole event periods. The engine decides on retraining once per period.
+25. flow/route_delays.py runs after routing inside nextpnr, which writes no
+    routed netlist when the script fails. A flow test runs it on the I/O ring
+    of the board so that a renamed pin fails there first.
