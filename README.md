@@ -68,9 +68,9 @@ model that it ran. Targets are those of the requirements.
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 2dcc1c1 |
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 3bb117a |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 3bb117a |
-| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad delays from the board run | FINAL_RECORD |
-| Board fits the LFE5U-85F | met | FINAL_FIT | FINAL_RECORD |
-| Every clock met on the device, four seeds | FINAL_STATE | FINAL_CLOCKS | FINAL_RECORD |
+| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad and clock delays of the board in route_delays.txt of each run | runs/2026-12-23-phase-repairs.md, 0aa5941 |
+| Board fits the LFE5U-85F | met | 65,662 of 83,640 LUT sites (78.5 %) at pack; placed and routed at 88.2 % of the logic slices | make ci, 3bb117a; runs/2026-12-23-phase-repairs.md, 0aa5941 |
+| Every clock met on the device, four seeds | open | 0aa5941, seeds 2 to 4: tx_sclk 143.2, 139.0 and 148.2 MHz, engine_clk 90.6 to 90.7 MHz, rx_sclk 114.4 to 126.0 MHz of 140 on the frame start path that 3bb117a pipelines; 7fd2c03 with the transmit box met every clock on seed 1 | runs/2026-12-23-phase-repairs.md, runs/2026-12-23-transmit-box.md |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -78,7 +78,13 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. FINAL_ISSUE1
+1. The board does not yet meet every clock on the device at four seeds. The
+   layout of 0aa5941 met tx_sclk on two seeds of three and the engine clock
+   on all, and missed the receive clocks by up to 1.8 ns on the per-region
+   frame start logic, which 3bb117a pipelines; the layout of 3bb117a is
+   recorded in runs/2026-12-23-phase-repairs.md. The transmit side is held
+   beside its pins since e357cab, where the bands alone left tx_sclk at
+   113.4 MHz (runs/2026-12-23-transmit-box.md).
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.
@@ -136,7 +142,7 @@ here too.
     lists, two-stage synchronizers, the group and index decodes of the axis
     unit), none of them an exact copy.
 15. Release items not yet run: the long simulations with coverage, the
-    netlist smoke test and the bitstream. FINAL_ISSUE15
+    netlist smoke test and the bitstream. Place and route at four seeds with every clock met is open (entry 1).
 16. The engine's out-of-context slack at 107 MHz is 0.14 ns on seed 1, on
     the pass path from the multiplier operands through the 85-bit lane adder
     into its distributed RAM.
