@@ -40,4 +40,50 @@ placement of seed 3 is in 2026-12-23-phase-repairs-0aa5941.png.
 
 ## 2 Layout of 3bb117a
 
-The four seeds of 3bb117a were still routing when this section was written.
+The four seeds of 3bb117a were placed and routed side by side. The figures
+below are from the summaries that `make pnr` writes.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| engine_clk | 80.00 | 88.64 | 91.99 | 92.14 | 88.87 |
+| rx_sclk[0] | 140.02 | 157.58 | 137.61 (FAIL) | 154.63 | 152.28 |
+| rx_sclk[1] | 140.02 | 154.66 | 137.89 (FAIL) | 153.99 | 142.23 |
+| tx_sclk | 140.02 | 149.32 | 137.59 (FAIL) | 148.13 | 143.37 |
+| eth_tx_clk | 125.00 | 156.25 | 161.37 | 171.41 | 135.12 |
+| rgmii_rx_clk | 125.00 | 174.86 | 184.23 | 173.28 | 193.35 |
+| osc_global | 25.00 | 177.84 | 219.44 | 212.63 | 188.22 |
+| Slices | | 36,918 (88.3 %) | 36,829 (88.1 %) | 37,002 (88.5 %) | 37,001 (88.5 %) |
+| Annealing | | 539 s | 593 s | 565 s | 395 s |
+| Router1 | | 4,329 s | 3,442 s | 3,646 s | 4,342 s |
+
+Seeds 1, 3 and 4 meet every clock, so the committed seed (1) and two others
+pass. `make bitstream` packed seeds 3 and 1 (1,614,219 and 1,619,591 bytes,
+not kept). Seed 2 misses three clocks by 0.110 to 0.126 ns. Its worst
+receive paths run from a receiver's frame checks through status_write to the
+clock enable of its status entry, which the placer put beside the engine
+(region 0: (7,28) to (61,35), 2.06 ns on the last hop). Its worst transmit
+path ends on tx[0], whose pad at row 47 lies below the transmit box (rows 50
+to 76), 2.00 ns from the lane logic at (120,64). Registering status_write and
+its entry in the receiver, and a box that reaches row 44, are the changes
+these paths point to. Neither was made.
+
+The routed delays of route_delays.txt are the same on every seed and equal
+to those of the I/O ring run of interface section 5. Both reference PLL
+inputs are 0.250 ns from the pad through the DCCA, a net to which nextpnr
+gives no delay, so the branches of the primary network are not compared.
+
+```
+reference  pad ref_clk     clocks.left_pll CLKI           0.250  clocks.reference_buffer (primary)
+reference  pad ref_clk     clocks.right_pll CLKI          0.250  clocks.reference_buffer (primary)
+rgmii_rx   pad rgmii_rx_clk  rgmii_rxd[0]$tr_io$IOL CLK   0.779  $gbuf$rgmii_rx_clk$TRELLIS_IO_IN (primary)
+rgmii_rx   pad rgmii_rxd[0]  rgmii_rxd[0]$tr_io$IOL PADDI 0.050  39 taps
+```
+
+The placement of seed 1 is in 2026-12-23-phase-repairs.png.
+
+## 3 Not checked
+
+nextpnr 0.11.1 reports no hold figures, so hold is unchecked on every seed.
+The routed bounds of the clock crossings (C19, C23 and the rest) were not
+extracted. The long simulations with coverage and the netlist smoke test
+were not run.
