@@ -926,8 +926,8 @@ and have not been measured on this design. Figures marked R are routed net
 delays, which flow/route_delays.py writes after routing (route_delays.txt in
 the pnr folder of make pnr). The R figures below come from the I/O ring of
 tests/io_ring (orangery_top with its stand-in core, seed 1), which has the
-pins, I/O cells and clock plan of the board. The whole board has not yet been
-routed with the script, so its route_delays.txt is still to be compared.
+pins, I/O cells and clock plan of the board. The board's own run at 3bb117a
+gave the same figures on all four seeds (runs/2026-12-23-phase-repairs.md).
 
 nextpnr times every dedicated I/O and clock pip at a fixed 50 ps, gives a net
 driven by a DCCA no delay and gives the DCCA, ECLKSYNCB, edge clock buffers

@@ -329,10 +329,9 @@ paths, not on which edges the clocks started on. The marker must reach every
 sampling flip-flop within 1 UI of its nominal place against that clock's
 edges. Both reference PLLs take the reference through the same DCCA and the
 primary clock network, so a phase region on either side gives the same output
-time. The routed delay from the pin to the DCCA is 0.250 ns for both in the
-I/O ring run of interface section 5.1, and make pnr writes the board's own
-figure to route_delays.txt. nextpnr gives the network itself no
-delay, so the difference between its branches to the two PLLs is assumed, not
+time. The routed delay from the pin to each PLL input is 0.250 ns on the
+board (interface section 5.1). nextpnr gives the network itself no delay, so
+the difference between its branches to the two PLLs is assumed, not
 measured, and must stay well below 1 UI.
 
 5 Receive Lanes and Region Receiver
