@@ -343,7 +343,7 @@ measured, and must stay well below 1 UI.
 Each lane has a DELAYF of 128 taps ahead of a 1:4 IDDRX2F. A lane trains on the
 sync pattern. It steps the delay over its range, and at each tap checks whether
 the 8-bit pattern is found at one fixed bit position, 63 link cycles apart, in
-4 consecutive frames. The eye is the longest run of taps that pass. The lane
+4 consecutive frames. The eye is the first longest run of taps that pass. The lane
 sets its delay to the centre of the eye and records the bit position of frame
 bit 0, which the fabric bit aligner then applies. A lane is trained when it has
 passed 4 further consecutive frames at the chosen tap.
@@ -352,6 +352,13 @@ Candidate words can hold the sync pattern, so a lane that trains on data
 frames checks each tap after a passing one at the recorded frame position
 first, and the centre at the position of the best run. Only when the pattern
 is not there within one search window is the tap searched at every position.
+
+The search window at a tap (65 link cycles) is longer than a frame, so a
+sending lane shows a transition in every window. A tap that fails without a
+single transition in its window ends the scan, which starts again at tap 0. A
+lane that starts or stops sending during a scan is therefore set from a scan
+in which it sent at every tap, and only the first tap of that scan can have
+seen part of a window.
 
 A region is aligned when its five lanes are trained and their frame starts
 agree within one link cycle. The region receiver removes the lane skew, so that

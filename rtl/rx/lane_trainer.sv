@@ -215,6 +215,21 @@ module lane_trainer
                    || (check && (!sync_here || last_frame));
 
   // ==========================================================================
+  // Lane activity
+  // ==========================================================================
+  // A search window is longer than a frame, so a sending lane has a
+  // transition in every window. A tap that fails without one shows only that
+  // the lane was silent, and a run that began there would not start at an
+  // edge of the eye, so the scan starts again from tap 0.
+  logic heard, silent_tap;
+
+  always_ff @(posedge clk)
+    heard <= state == SEARCH && (heard || raw[3:1] != raw[2:0] || raw[0] != raw_last[3]);
+
+  assign silent_tap = state == SEARCH && !expected && !sync_seen && !heard
+                   && wait_count == SEARCH_END;
+
+  // ==========================================================================
   // Eye
   // ==========================================================================
   // A run is a set of consecutive passing taps at one bit position, and the
@@ -392,7 +407,7 @@ module lane_trainer
             lane  <= lane << 1;
             state <= LOAD;
           end
-        end else if (confirming)
+        end else if (confirming || silent_tap)
           state <= LOAD;
         else if (scan_end) begin
           state     <= CENTRE;
