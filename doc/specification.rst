@@ -266,10 +266,20 @@ The first output bit of event e (output frame bit 0, on output lane 0) leaves
 the board exactly 210 link cycles after T(e), which is 840 UI or 1.5 µs. This
 holds at every occupancy, after every reset and after every loss and return
 of the reference. T(e) is the start of frame bit 0 on lane 0 of the phase
-region, as its receiver samples it, less 4 A(r) UI. The first output bit
-therefore leaves 840 to 841 UI after frame bit 0 reaches the pin, by a
-fraction that the lane's sampling phase sets and that is the same for every
-event.
+region, as its receiver samples it, less 4 A(r) UI.
+
+The receiver samples bit 0 at the board UI edge that falls inside the bit
+after the lane's delay and labels it with the edge one UI earlier. T(e)
+therefore lies a UI after bit 0 reaches the pin (less 4 A(r) UI), where a is
+the delay at the lower edge of the eye in which the lane samples (section
+5.1). Eyes repeat every UI along the scan of 127 taps of 25 ps (1.78 UI). The
+eye chosen is the first whole eye, whose lower edge lies in the first UI of
+the scan, or, where no whole eye fits, the longer of the two cut by the ends
+of the scan, whose lower edge lies between -0.22 and 1 UI. The first output
+bit therefore leaves between 839.78 and 841 UI after frame bit 0 reaches the
+pin, less 4 A(r) UI. The figure is the same for every event while the phase
+region's lane 0 stays trained, and it changes only when that lane is trained
+again.
 
 Each link-cycle clock (rx_sclk of each side and tx_sclk) is divided by a
 CLKDIVF from a 280 MHz edge clock whose edges meet the reference. A divider

@@ -64,7 +64,7 @@ model that it ran. Targets are those of the requirements.
 | Unit testbenches against the model | met | engine 19,662, receive path 252,013, host 24 cases pass | make ci, 3bb117a |
 | Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 15 cases 5,924 passed, 0 failed; long set of 24 cases 9,751 passed, 0 failed | tb/top at 3bb117a, long at 3bb117a with the tolerance of 227d463 |
 | Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 3bb117a |
-| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off (840 to 841 UI by specification 4.3) | tb/top, 3bb117a |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 839.78 to 841 UI after frame bit 0 at the pin (specification 4.3); 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off | tb/top, 3bb117a |
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 2dcc1c1 |
 | Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 3bb117a |
 | Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 3bb117a |
