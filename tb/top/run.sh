@@ -108,7 +108,7 @@ case $mode in
       "window_early_2|$mix --seed 18 --offsets 2,2,2,2,2,0 --time-limit-us 3000"
       "side_reset|$mix --offsets 0,0,0,0,0,0 --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1231.6:1"
       "side_reset_retake|$mix --seed 31 --offsets 0,0,0,0,0,0 --mistimed 2:5 --first-region 2:1400
-        --phase-changes 1 --time-limit-us 7000 +ehxplll_unlock=left_pll:2580.0:1"
+        --phase-changes 1 --time-limit-us 7000 +ehxplll_unlock=left_pll:2584.0:1"
       "first_frames|$mix --seed 19 --offsets 0,0,0,0,0,0 --arrival-ui 0,0.3,0.6,0.2,0.5,0.8 --board-reset 10
         --time-limit-us 5000"
       "stuck_lane|--random 60 --seed 17 --stuck-lane 7 --time-limit-us 3000"
