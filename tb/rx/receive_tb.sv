@@ -29,6 +29,7 @@ module receive_tb;
   real drift_amplitude [REGIONS];
 
   bit  long_run;
+  bit  train_run;
   int  seed = 1;
 
   // ==========================================================================
@@ -183,6 +184,7 @@ module receive_tb;
   // Serial lanes
   // ==========================================================================
   logic                                pad [REGIONS][INPUT_LANES];
+  bit                                  silent [REGIONS][INPUT_LANES];
 
   // Each frame is built one frame period before its first bit is due
   initial
@@ -212,14 +214,20 @@ module receive_tb;
           position = 20 * beat + 4 * lane + frame_ui % 4;
           base   = T0 + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI
                  + lane_extra[region][lane] + ui * UI;
-          jitter = JITTER * ($urandom_range(2000, 0) / 1000.0 - 1.0);
+          // Training runs alternate the extremes of the jitter, so that the
+          // eye is the same in every frame and regions of one lane timing
+          // scan alike.
+          if (train_run)
+            jitter = frame_ui % 2 == 0 ? JITTER : -JITTER;
+          else
+            jitter = JITTER * ($urandom_range(2000, 0) / 1000.0 - 1.0);
           value  = frame_bits[region][number % HISTORY][position];
           if (lost_first[region] >= 0 && lane == lost_lane[region] &&
               number >= lost_first[region] && number < lost_first[region] + lost_frames)
             value = 1'b0;
           // A step back in skew sends the overtaken bits at once
           #($realtime < base + jitter + drift(region, base) ? base + jitter + drift(region, base) - $realtime : 0.0);
-          pad[region][lane] = value;
+          pad[region][lane] = value && !silent[region][lane];
         end
       end
     end
@@ -429,6 +437,118 @@ module receive_tb;
       $display("FAIL %s", name);
     end
   endfunction
+
+  // ==========================================================================
+  // Training results
+  // ==========================================================================
+  // Every load of a bit aligner is logged with the DELAYF tap and the bit
+  // position of frame bit 0, which is 4 UI per link cycle of the load,
+  // counted modulo the frame, plus the offset loaded.
+  localparam int  TAPS     = 128;
+  localparam real TAP_STEP = 0.025;
+
+  logic [REGIONS-1:0][INPUT_LANES-1:0][6:0] delay_tap;
+  int chosen_tap [REGIONS][INPUT_LANES];
+  int chosen_position [REGIONS][INPUT_LANES];
+  int trainings [REGIONS][INPUT_LANES];
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_training
+    localparam int SIDE = region / 3;
+    for (genvar lane = 0; lane < INPUT_LANES; lane++) begin : g_lane
+      assign delay_tap[region][lane] = 7'(g_region[region].g_lane[lane].lane_io.delay.tap);
+
+      always @(posedge sclk[SIDE])
+        if (g_region[region].receiver.align_load[lane]) begin
+          longint cycle;
+          cycle = longint'($floor(($realtime - side_phase[SIDE]) / LINK_CYCLE + 0.5));
+          chosen_tap[region][lane]      = int'(delay_tap[region][lane]);
+          chosen_position[region][lane] = 4 * int'(cycle % longint'(EVENT_LINK_CYCLES))
+                                        + int'(g_region[region].receiver.align_offset);
+          trainings[region][lane]++;
+        end
+    end
+  end
+
+  // A tap can fail when its sampling edge lies within the source jitter of a
+  // data edge. Taps outside the range count as failing, because a scan
+  // cannot see past its ends.
+  function automatic bit tap_can_fail(input int region, input int lane, input int tap);
+    real offset;
+    if (tap < 0 || tap >= TAPS)
+      return 1'b1;
+    offset = side_phase[region / 3] - tap * TAP_STEP - T0 - lane_extra[region][lane]
+           - (4 * (arrival[region] + skew[region]) + fraction[region]) * UI;
+    offset = offset - UI * $floor(offset / UI);
+    return offset <= JITTER || offset >= UI - JITTER;
+  endfunction
+
+  // First longest run of taps that cannot fail
+  function automatic void bench_eye(input int region, input int lane, output int first, output int width);
+    int length;
+    first  = 0;
+    width  = 0;
+    length = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      length = tap_can_fail(region, lane, tap) ? 0 : length + 1;
+      if (length > width) begin
+        width = length;
+        first = tap - length + 1;
+      end
+    end
+  endfunction
+
+  function automatic int edge_distance(input int region, input int lane, input int tap);
+    for (int distance = 0; distance < TAPS; distance++)
+      if (tap_can_fail(region, lane, tap - distance) || tap_can_fail(region, lane, tap + distance))
+        return distance;
+    return TAPS;
+  endfunction
+
+  function automatic int distance_of(input int first, input int second);
+    return first > second ? first - second : second - first;
+  endfunction
+
+  // Whole scans of the reference regions
+  int whole_tap [REGIONS][INPUT_LANES];
+  int whole_position [REGIONS][INPUT_LANES];
+
+  // A centred tap lies half an eye (30 taps here) from the nearest failing
+  // tap. The edge check asks for a quarter eye, which leaves room for a tap
+  // of centring error and fails a tap taken from a run that a late start has
+  // cut to less than half the eye.
+  task automatic compare_scan(input int region, input int reference, input string name);
+    string tap_misses, position_misses, edge_misses;
+    tap_misses      = "";
+    position_misses = "";
+    edge_misses     = "";
+    for (int lane = 0; lane < INPUT_LANES; lane++) begin
+      int first, width, distance, tap, position;
+      bench_eye(region, lane, first, width);
+      tap      = chosen_tap[region][lane];
+      position = chosen_position[region][lane];
+      distance = edge_distance(region, lane, tap);
+      if (trainings[region][lane] == 0) begin
+        $display("  lane %0d.%0d  not trained", region, lane);
+        tap_misses      = {tap_misses, $sformatf(" lane %0d untrained", lane)};
+        position_misses = {position_misses, $sformatf(" lane %0d untrained", lane)};
+        edge_misses     = {edge_misses, $sformatf(" lane %0d untrained", lane)};
+        continue;
+      end
+      $display("  lane %0d.%0d  tap %3d  whole %3d  position %3d  whole %3d  eye %3d to %3d  edge %2d",
+               region, lane, tap, whole_tap[reference][lane], position, whole_position[reference][lane],
+               first, first + width - 1, distance);
+      if (distance_of(tap, whole_tap[reference][lane]) > 1)
+        tap_misses = {tap_misses, $sformatf(" lane %0d at %0d for %0d", lane, tap, whole_tap[reference][lane])};
+      if (position != whole_position[reference][lane])
+        position_misses = {position_misses, $sformatf(" lane %0d at %0d for %0d", lane, position,
+                                                      whole_position[reference][lane])};
+      if (distance < width / 4)
+        edge_misses = {edge_misses, $sformatf(" lane %0d %0d taps from tap %0d", lane, distance, tap)};
+    end
+    check(tap_misses == "", {name, ": taps within 1 of the whole scan", tap_misses});
+    check(position_misses == "", {name, ": bit positions of the whole scan", position_misses});
+    check(edge_misses == "", {name, ": taps a quarter eye from a failing tap", edge_misses});
+  endtask
 
   // ==========================================================================
   // Crossing margins
@@ -645,7 +765,8 @@ module receive_tb;
     bit crc_check [];
     logic [7:0] message [9];
 
-    long_run = $test$plusargs("long");
+    long_run  = $test$plusargs("long");
+    train_run = $test$plusargs("train");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("engine_phase=%f", engine_phase));
     void'($value$plusargs("late_skew=%d", skew[4]));
@@ -666,10 +787,17 @@ module receive_tb;
     check(crc_bits(crc_check, CRC_INIT) == 32'h0376_E6E7, "testbench CRC check value");
 
     // Training on idle frames
+    if (train_run)
+      training_setup();
     #(100.0);
     rx_reset_request = '0;
     #(50.0);
     engine_reset_request = 1'b0;
+
+    if (train_run) begin
+      training_cases();
+      finish_run();
+    end
 
     wait_limit = 3.0e6;
     fork
@@ -815,12 +943,146 @@ module receive_tb;
     check(good_after_fault[2] > 20, "region good again back in its window");
   endtask
 
+  // ==========================================================================
+  // Training cases
+  // ==========================================================================
+  // Data edges leave 672 ps after the sampling edge on the left side, and
+  // 1.30 ns less 120 ps per lane after it on the right, with no skew. Regions
+  // 0 and 3 send from the reset and give the whole scans. The other regions
+  // stay silent until a moment inside a scan.
+  int reference_of [REGIONS] = '{0, 0, 0, 3, 3, 3};
+
+  task automatic training_setup();
+    for (int region = 0; region < REGIONS; region++) begin
+      arrival[region]  = 0;
+      skew[region]     = 0;
+      fraction[region] = (side_phase[region / 3] + (region < 3 ? 0.672 : 1.300)) / UI;
+      for (int lane = 0; lane < INPUT_LANES; lane++) begin
+        lane_extra[region][lane] = region < 3 ? 0.0 : -0.12 * lane;
+        silent[region][lane]     = region != reference_of[region] && (region != 5 || lane == 2);
+      end
+    end
+  endtask
+
+  task automatic start_lanes(input int region, input real start, input string name);
+    #(start - $realtime);
+    $display("%-28s region %0d at %7.1f us, lane 0 at tap %3d, lane 2 at tap %3d, whole scan at %3d and %3d",
+             name, region, $realtime / 1000.0, int'(delay_tap[region][0]), int'(delay_tap[region][2]),
+             int'(delay_tap[reference_of[region]][0]), int'(delay_tap[reference_of[region]][2]));
+    for (int lane = 0; lane < INPUT_LANES; lane++)
+      silent[region][lane] = 1'b0;
+  endtask
+
+  task automatic silence(input int region);
+    for (int lane = 0; lane < INPUT_LANES; lane++)
+      silent[region][lane] = 1'b1;
+  endtask
+
+  task automatic check_whole_scan(input int region);
+    string misses;
+    misses = "";
+    for (int lane = 0; lane < INPUT_LANES; lane++) begin
+      int first, width, centre;
+      bench_eye(region, lane, first, width);
+      centre = first + (width - 1) / 2;
+      whole_tap[region][lane]      = chosen_tap[region][lane];
+      whole_position[region][lane] = chosen_position[region][lane];
+      $display("  lane %0d.%0d  tap %3d  position %3d  eye %3d to %3d  edge %2d", region, lane,
+               chosen_tap[region][lane], chosen_position[region][lane], first, first + width - 1,
+               edge_distance(region, lane, chosen_tap[region][lane]));
+      if (trainings[region][lane] == 0 || distance_of(chosen_tap[region][lane], centre) > 1)
+        misses = {misses, $sformatf(" lane %0d at %0d for %0d", lane, chosen_tap[region][lane], centre)};
+    end
+    check(misses == "", $sformatf("whole scans of region %0d within 1 tap of the eye centre%s", region, misses));
+  endtask
+
+  // Silent until the region drops its alignment, then for a pause. A burst,
+  // when given, is sent from the loss and ahead of the pause.
+  task automatic restart_after_loss(input int region, input real burst, input real pause,
+                                    input string name);
+    real limit;
+    silence(region);
+    for (int lane = 0; lane < INPUT_LANES; lane++)
+      trainings[region][lane] = 0;
+    limit = $realtime + wait_limit;
+    while (aligned[region] && $realtime < limit)
+      @(posedge sclk[region / 3]);
+    check(!aligned[region], $sformatf("region %0d lost with its lanes silent", region));
+
+    if (burst > 0.0) begin
+      start_lanes(region, $realtime, "burst after the loss");
+      #(burst);
+      silence(region);
+    end
+    start_lanes(region, $realtime + pause, name);
+    limit = $realtime + wait_limit;
+    while (!(trainings[region][INPUT_LANES - 1] > 0 && aligned[region]) && $realtime < limit)
+      @(posedge sclk[region / 3]);
+  endtask
+
+  // A scan of lane 0 takes about 200 us. Every start falls where a trainer
+  // that stepped on through silent taps, at about 0.51 us per tap, would be
+  // at tap 108 to 117, so a run cut short by the start would end near the
+  // top of the range.
+  task automatic training_cases();
+    wait_limit = 2.0e6;
+    fork
+      start_lanes(1, 62.3e3, "start early in the scan");
+      start_lanes(2, 129.7e3, "start in mid-scan");
+      start_lanes(4, 197.2e3, "start late in the scan");
+      begin
+        wait (trainings[5][1] > 0);
+        start_lanes(5, $realtime + 62.0e3, "start in the lane 2 scan");
+      end
+    join_none
+    fork
+      wait (aligned == '1);
+      #(wait_limit);
+    join_any
+    disable fork;
+    check(aligned == '1, "every region aligned, lanes started inside a scan");
+
+    check_whole_scan(0);
+    check_whole_scan(3);
+    compare_scan(1, 0, "region 1, start early in the lane 0 scan");
+    compare_scan(2, 0, "region 2, start in the middle of the lane 0 scan");
+    compare_scan(4, 3, "region 4, start late in the lane 0 scan");
+    compare_scan(5, 3, "region 5, lane 2 start inside its own scan");
+
+    // Aligned regions made silent, and started again inside the new scan
+    fork
+      restart_after_loss(1, 0.0, 62.0e3, "start after the loss");
+      restart_after_loss(4, 0.0, 62.0e3, "start after the loss");
+    join
+    compare_scan(1, 0, "region 1, start inside the lane 0 scan after a loss");
+    compare_scan(4, 3, "region 4, start inside the lane 0 scan after a loss");
+    if (!long_run)
+      return;
+
+    // Later starts, and a burst that stops inside a scan
+    fork
+      restart_after_loss(2, 0.0, 130.0e3, "start after the loss");
+      restart_after_loss(5, 0.0, 197.4e3, "start after the loss");
+    join
+    compare_scan(2, 0, "region 2, later start inside the lane 0 scan after a loss");
+    compare_scan(5, 3, "region 5, later start inside the lane 0 scan after a loss");
+
+    fork
+      restart_after_loss(1, 8.0e3, 58.0e3, "start after the burst");
+      restart_after_loss(4, 8.0e3, 55.0e3, "start after the burst");
+    join
+    compare_scan(1, 0, "region 1, burst stopping inside the lane 0 scan");
+    compare_scan(4, 3, "region 4, burst stopping inside the lane 0 scan");
+  endtask
+
   task automatic finish_run();
-    $display("margins (ns): event_start - T(e) %.2f", event_start_offset);
-    for (int region = 0; region < REGIONS; region++)
-      $display("  region %0d A=%0d skew=%0d: word late %.2f, status late %.2f, overwrite %.2f",
-               region, arrival[region], skew[region], late_margin[region], status_margin[region],
-               overwrite_margin[region]);
+    if (!train_run) begin
+      $display("margins (ns): event_start - T(e) %.2f", event_start_offset);
+      for (int region = 0; region < REGIONS; region++)
+        $display("  region %0d A=%0d skew=%0d: word late %.2f, status late %.2f, overwrite %.2f",
+                 region, arrival[region], skew[region], late_margin[region], status_margin[region],
+                 overwrite_margin[region]);
+    end
     if (measured) begin
       check(late_margin[4] > 0.0 && late_margin[4] < FRAME_TIME, "latest region written before read");
       check(overwrite_margin[1] > 0.0 && overwrite_margin[1] < 1.0e8, "earliest region overwrites after read");

@@ -84,11 +84,8 @@ total_passed=0
 total_failed=0
 status=0
 
-run_bench() {
-  local name=$1; shift
-  local log=$build/${name}_$mode.log
-  local code=0
-  "$@" >"$log" 2>&1 || code=$?
+report_bench() {
+  local name=$1 log=$2 code=$3
   grep -E '^(FAIL|margins|  region|events:|reset)' "$log" | head -40 || true
   local summary
   summary=$(tail -n 20 "$log" | grep -E '^[0-9]+ passed, [0-9]+ failed$' | tail -1 || true)
@@ -108,9 +105,27 @@ run_bench() {
   fi
 }
 
+run_bench() {
+  local name=$1; shift
+  local log=$build/${name}_$mode.log
+  local code=0
+  "$@" >"$log" 2>&1 || code=$?
+  report_bench "$name" "$log" $code
+}
+
+# The training cases take a second receive_tb process beside the others
+train_log=$build/receive_train_$mode.log
+timeout 3600 "$build/receive/receive_tb" +train "${receive_args[@]}" +seed=3 >"$train_log" 2>&1 &
+train_pid=$!
+trap 'kill $train_pid 2>/dev/null || true' EXIT
+
 run_bench receive_tb timeout 3600 "$build/receive/receive_tb" "${receive_args[@]}" +seed=3
 run_bench router_tb timeout 1800 "$build/router/router_tb" "${router_args[@]}" --seed 5 \
   +verilator+rand+reset+2 +verilator+seed+7
+
+train_code=0
+wait $train_pid || train_code=$?
+report_bench receive_train "$train_log" $train_code
 
 echo "$total_passed passed, $total_failed failed"
 exit $status
