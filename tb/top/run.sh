@@ -86,6 +86,10 @@ common=(--events tests/cases/directed --events tests/cases/generated)
 # Phase, window and status cases share one event mix
 mix="--random 40"
 
+# Lanes that start during a training scan. Lane 0 sends 672 ps after its UI
+# edge, where a scan begun high in the delay range centres on the next bit.
+scan="--offsets 0,0,0,0,0,0 --input-phase-ps 672 --tolerance-ui 0.65 --exact-latency-ui 0.02 --restart-in-scan"
+
 case $mode in
   short)
     runs=(
@@ -112,6 +116,8 @@ case $mode in
       "first_frames|$mix --seed 19 --offsets 0,0,0,0,0,0 --arrival-ui 0,0.3,0.6,0.2,0.5,0.8 --board-reset 10
         --time-limit-us 5000"
       "stuck_lane|--random 60 --seed 17 --stuck-lane 7 --time-limit-us 3000"
+      "restart_outage|--random 80 --seed 51 $scan --max-skew-ps 0 --drifting-lanes 0 --outage 40:400
+        --time-limit-us 5000"
     ) ;;
   long)
     runs=(
@@ -159,6 +165,10 @@ case $mode in
       "window_late_2_tx|$mix --seed 45 --offsets 0,0,2,0,0,0 --time-limit-us 3000 +tx_start_edge=1"
       "side_reset_later|$mix --offsets 0,0,0,0,0,0 --phase-changes 1 --time-limit-us 5000 +ehxplll_unlock=left_pll:1231.7:2"
       "stuck_lane_right|--random 60 --seed 47 --stuck-lane 26 --silent 0 --time-limit-us 3000"
+      "restart_first_scan|$mix --seed 52 $scan --max-skew-ps 0 --drifting-lanes 0 --quiet-until 107
+        --time-limit-us 3000"
+      "restart_retake|$mix --seed 53 $scan --mistimed 2:5 --first-region 2:1254 --phase-changes 1
+        --time-limit-us 7000"
     ) ;;
 esac
 
@@ -202,7 +212,7 @@ for run in "${runs[@]}"; do
   log=$build/top_tb_${mode}_$name.log
   read -r status took <"$log.status" 2>/dev/null || { status=1; took=0; }
   echo "== $name ($took s, log $log)"
-  grep -E '^(FAIL|training|recovery|phase|side reset|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
+  grep -E '^(FAIL|training|recovery|restart|outage|phase|side reset|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
     head -60 | cut -c1-240 || true
 
   summary=$(tail -1 "$log")

@@ -53,6 +53,9 @@ struct Options {
     int mistimed_cycles = 0;
     int first_region = -1;
     double quiet_until_us = 0.0;
+    int outage_at = -1;
+    double outage_us = 0.0;
+    bool restart_in_scan = false;
     int phase_changes = 0;
     std::bitset<l1t::kRegions> silent;
 
@@ -74,6 +77,7 @@ struct Options {
     double unlock_length_us = 0.0;
 
     double tolerance_ui      = 0.5;
+    double exact_latency_ui  = -1.0;
     double time_limit_us     = 3000.0;
     double recovery_limit_us = 2000.0;
     bool print_latency       = false;
@@ -146,6 +150,7 @@ std::vector<int> split_numbers(const std::string &text, char separator) {
 
 Options parse_options(int argc, char **argv) {
     Options options;
+    bool quiet_every_region = false;
     for (int i = 1; i < argc; ++i) {
         const std::string name = argv[i];
         // The lock window of the PLL model is also a cause of retraining
@@ -168,6 +173,10 @@ Options parse_options(int argc, char **argv) {
         }
         if (name == "--print-aligned") {
             options.print_aligned = true;
+            continue;
+        }
+        if (name == "--restart-in-scan") {
+            options.restart_in_scan = true;
             continue;
         }
         if (i + 1 >= argc)
@@ -239,6 +248,17 @@ Options parse_options(int argc, char **argv) {
                 options.first_region = std::stoi(value.substr(0, value.find(':')));
                 options.quiet_until_us = std::stod(value.substr(value.find(':') + 1));
             }
+            else if (name == "--quiet-until") {
+                options.quiet_until_us = std::stod(value);
+                quiet_every_region = true;
+            }
+            else if (name == "--outage") {
+                const size_t colon = value.find(':');
+                if (colon == std::string::npos)
+                    usage("--outage takes PERIOD:LENGTH in us");
+                options.outage_at = std::stoi(value.substr(0, colon));
+                options.outage_us = std::stod(value.substr(colon + 1));
+            }
             else if (name == "--phase-changes")     options.phase_changes = std::stoi(value);
             else if (name == "--silent") {
                 for (size_t position = 0; position < value.size();) {
@@ -251,6 +271,7 @@ Options parse_options(int argc, char **argv) {
                 }
             }
             else if (name == "--tolerance-ui")      options.tolerance_ui = std::stod(value);
+            else if (name == "--exact-latency-ui")  options.exact_latency_ui = std::stod(value);
             else if (name == "--time-limit-us")     options.time_limit_us = std::stod(value);
             else if (name == "--recovery-limit-us") options.recovery_limit_us = std::stod(value);
             else usage("unknown option " + name);
@@ -265,6 +286,10 @@ Options parse_options(int argc, char **argv) {
         usage("--mistimed and --first-region name a region from 0 to 5");
     if (options.mistimed_region >= 0 && (options.mistimed_cycles < 4 || options.mistimed_cycles > 20))
         usage("a mistimed region lies 4 to 20 link cycles outside the others");
+    if (options.first_region >= 0 && quiet_every_region)
+        usage("--quiet-until holds every region and cannot be given with --first-region");
+    if (options.outage_at >= 0 && options.outage_us <= 0.0)
+        usage("an outage lasts a positive time");
     if (options.max_skew < 0 || options.max_skew > 2381)
         usage("lane skew is limited to a third of a link cycle (2,381 ps)");
     if (options.input_phase < 0 || options.input_phase >= ui_time(1))
@@ -389,9 +414,10 @@ public:
         if (move_slot_ >= 0 && slot >= move_slot_)
             plan.late.set(size_t(options_.move_lane));
 
-        // Regions other than the first send nothing until the quiet time
-        // ends, and silent regions and the stuck lane never send
-        const bool quiet = options_.first_region >= 0 &&
+        // Regions other than the first (every region with --quiet-until) send
+        // nothing until the quiet time ends, and silent regions and the stuck
+        // lane never send
+        const bool quiet = options_.quiet_until_us > 0.0 &&
                            input_start_ + slot * kFramePs < Time(options_.quiet_until_us * 1e6);
         for (int lane = 0; lane < kInputLanes; ++lane) {
             const int region = lane / kRegionLanes;
@@ -399,6 +425,11 @@ public:
                 lane == options_.stuck_lane)
                 plan.stuck[lane] = true;
         }
+        if (quiet_ && !quiet)
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (region != options_.first_region && !dead(region))
+                    restarts_.push_back({lane0_start(region, slot), region, "quiet time"});
+        quiet_ = quiet;
         return plan;
     }
 
@@ -452,6 +483,8 @@ public:
             if (history.empty() ? !level : history.back().second == level)
                 continue;
             history.push_back({now, level});
+            if (level && now > release_time_)
+                aligned_taps_[region].push_back(delay_[region].tap);
             if (options_.print_aligned)
                 std::printf("aligned: region %d %s at %.3f us\n", region, level ? "rose" : "fell", to_us(now));
             if (level && first_aligned_ < 0 && !resumed_ && now > release_time_) {
@@ -469,6 +502,48 @@ public:
                 watch.cause = "alignment loss";
                 losses_.push_back({region, now});
             }
+        }
+    }
+
+    // Lane 0 is in its delay scan while its delay line is loaded and stepped
+    // up, with no step down since the last load. A load held on, as in
+    // reset, is no scan.
+    void on_delay_tap(Time now, unsigned loadn, uint64_t taps) {
+        if (loadn != delay_loadn_ || taps != delay_taps_) {
+            for (int region = 0; region < l1t::kRegions; ++region) {
+                DelayWatch &delay = delay_[region];
+                const int tap = int(taps >> (7 * region) & 0x7f);
+                const bool loading = !(loadn >> region & 1);
+                if (!loading && !(delay_loadn_ >> region & 1)) {
+                    delay.active = now;
+                    delay.down = false;
+                } else if (!loading && tap != delay.tap) {
+                    delay.active = now;
+                    delay.down |= tap < delay.tap;
+                }
+                delay.tap = tap;
+            }
+            delay_loadn_ = loadn;
+            delay_taps_ = taps;
+        }
+
+        for (size_t i = 0; i < restarts_.size();) {
+            const Restart &restart = restarts_[i];
+            if (restart.when > now) {
+                ++i;
+                continue;
+            }
+            const DelayWatch &delay = delay_[restart.region];
+            const bool scanning = !aligned_at(restart.region, now) && !delay.down && delay.active >= 0 &&
+                                  now - delay.active <= kScanActivity;
+            char line[200];
+            std::snprintf(line, sizeof line, "restart: region %d sends again at %.3f us after its %s, lane 0 %s at tap %d",
+                          restart.region, to_us(restart.when), restart.cause,
+                          scanning ? "in its delay scan" : "not in its delay scan", delay.tap);
+            recoveries_.push_back(line);
+            if (!scanning && options_.restart_in_scan)
+                fail(now, line);
+            restarts_.erase(restarts_.begin() + long(i));
         }
     }
 
@@ -593,9 +668,34 @@ public:
         if (!options_.unlock_pll.empty() && options_.unlock_pll == "left_pll" && !measure_hit_)
             fail(now, "the left PLL lock window missed every frame-start measurement of a left-side region");
 
+        if (options_.outage_at >= 0 && options_.exact_latency_ui >= 0.0 && (!before_outage_ || after_count_ == 0))
+            fail(now, std::string("no data frame ") + (before_outage_ ? "after" : "before") + " the outage");
+        for (const Restart &restart : restarts_)
+            fail(now, "region " + std::to_string(restart.region) + " was due to send again at " +
+                          fixed(to_us(restart.when)) + " us, after the end of the run");
+
         if (trained_at_ >= 0)
             std::printf("training: every region aligned %.1f us after the reset was released\n",
                         to_us(trained_at_ - first_release_));
+        std::string taps = "training: lane 0 tap at each alignment,";
+        for (int region = 0; region < l1t::kRegions; ++region) {
+            taps += " region " + std::to_string(region);
+            const std::vector<int> &seen = aligned_taps_[region];
+            if (seen.empty())
+                taps += " none";
+            for (size_t i = seen.size() > 4 ? seen.size() - 4 : 0; i < seen.size(); ++i)
+                taps += " " + std::to_string(seen[i]);
+            taps += region + 1 < l1t::kRegions ? "," : "";
+        }
+        std::printf("%s\n", taps.c_str());
+        if (outage_until_ >= 0) {
+            std::printf("outage: every lane low from %.3f to %.3f us (periods %lld to %lld)",
+                        to_us(input_start_ + outage_from_ * kFramePs), to_us(input_start_ + outage_until_ * kFramePs),
+                        (long long)outage_from_, (long long)outage_until_ - 1);
+            if (before_outage_ && after_count_ > 0)
+                std::printf(", latency %.3f UI before, %.3f to %.3f UI after", latency_before_, after_min_, after_max_);
+            std::printf("\n");
+        }
         for (const std::string &line : recoveries_)
             std::printf("%s\n", line.c_str());
         if (latency_count_ > 0)
@@ -637,6 +737,22 @@ private:
     static constexpr int kGoodRun = 8;
     static constexpr int kStartPeriods = 40;
 
+    // A scanning lane loads or steps its delay at least once per tap, and a
+    // tap takes at most two search windows and four frames
+    static constexpr Time kScanActivity = 5000000;
+
+    struct DelayWatch {
+        Time active = -1;
+        bool down = false;
+        int tap = 0;
+    };
+
+    struct Restart {
+        Time when;
+        int region;
+        const char *cause;
+    };
+
     // Window edges in UI around the phase: good inside, bad outside
     static constexpr double kWindowInside  = 8.5;
     static constexpr double kWindowOutside = 11.5;
@@ -675,8 +791,13 @@ private:
                                        int64_t(options_.lost_lane >= 0 ? options_.lost_at + options_.lost_frames : -1),
                                        int64_t(options_.move_lane >= 0 ? options_.move_at : -1),
                                        int64_t(options_.error_regions.any() ? options_.error_at + options_.error_frames : -1),
+                                       int64_t(options_.outage_at >= 0 ? options_.outage_at + outage_periods() : -1),
                                        int64_t(options_.reset_at)});
         return step > last;
+    }
+
+    int64_t outage_periods() const {
+        return (Time(options_.outage_us * 1e6) + kFramePs - 1) / kFramePs;
     }
 
     void mark_fault(int64_t slot, SlotPlan &plan, int region, Fault fault) {
@@ -707,6 +828,21 @@ private:
             move_slot_ = slot;
             mark_fault(slot, plan, options_.move_lane / kRegionLanes, Fault::lane_move);
         }
+        // Every lane held low, so every region loses its lanes and retrains
+        if (options_.outage_at >= 0 && step == options_.outage_at) {
+            outage_from_ = slot;
+            outage_until_ = slot + outage_periods();
+        }
+        if (slot >= outage_from_ && slot < outage_until_) {
+            plan.stuck.set();
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (!dead(region))
+                    mark_fault(slot, plan, region, Fault::lost_lane);
+        }
+        if (slot == outage_until_)
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (!dead(region))
+                    restarts_.push_back({lane0_start(region, slot), region, "outage"});
         if (step == options_.reset_at) {
             reset_assert_ = input_start_ + slot * kFramePs + kFramePs / 3;
             reset_release_ = reset_assert_ + 1000000;
@@ -911,8 +1047,9 @@ private:
         const bool change = !first && grid_valid_ && std::llabs(offset - grid_) > ui_time(1) / 2;
         if (first || change) {
             char line[160];
-            std::snprintf(line, sizeof line, "phase region: %d%s from %.1f us, phase %.2f UI", followed,
-                          before_move ? " (before its lane 0 moved)" : "", to_us(frame.start), to_ui(offset));
+            std::snprintf(line, sizeof line, "phase region: %d%s from %.1f us, phase %.2f UI, pin latency %.3f UI",
+                          followed, before_move ? " (before its lane 0 moved)" : "", to_us(frame.start), to_ui(offset),
+                          pin_latency(lane0_start(followed, slot, before_move)));
             recoveries_.push_back(line);
             grids_.push_back({phase_time, offset});
         }
@@ -953,7 +1090,7 @@ private:
             resume_time_ = frame.start;
             last_number_slot_ = -1;
         }
-        resolve(slot, frame, decoded, frame.start - lane0_start(followed, slot, before_move), offset);
+        resolve(slot, frame, decoded, lane0_start(followed, slot, before_move), offset);
     }
 
     // Periods without a data frame at a change of phase. The first event on
@@ -1025,19 +1162,20 @@ private:
     }
 
     void resolve(int64_t slot, const OutputLanes::Frame &frame, const l1t::DecodedOutput &decoded,
-                 Time lag, Time offset) {
+                 Time pin, Time offset) {
         const SlotPlan &plan = plans_[slot];
         const Time due = expected_output(slot);
         apply_reset(due);
         std::vector<std::string> problems;
 
         // Latency
-        const double latency = to_ui(lag);
+        const double latency = to_ui(frame.start - pin);
         latency_min_ = latency_count_ ? std::min(latency_min_, latency) : latency;
         latency_max_ = latency_count_ ? std::max(latency_max_, latency) : latency;
         ++latency_count_;
         if (std::fabs(latency - kLatencyUi) > options_.tolerance_ui)
             problems.push_back("latency " + fixed(latency) + " UI");
+        check_exact_latency(slot, latency, pin, problems);
         if (options_.print_latency)
             std::printf("latency period %lld (%s): %.3f UI\n", (long long)slot,
                         describe(plan).c_str(), latency);
@@ -1143,6 +1281,45 @@ private:
             fail(frame.start, text, &problems);
         }
         plans_.erase(slot);
+    }
+
+    // By specification 4.3 the output leaves 840 UI plus a after frame bit 0
+    // at the pin, where a is the delay at the lower edge of the eye chosen,
+    // the first whole eye of the 1.78 UI scan. For a pin time that lies f UI
+    // past a UI edge that eye begins at 1 - f, and it is whole for any eye up
+    // to 1 UI wide while 1 - f leaves a UI of scan above it. Earlier pin
+    // times leave the choice to the eye width, and the check fails for them.
+    // A pin time within 2 ps of the grid, as rounding to the picosecond
+    // leaves it, gives 840 UI.
+    static double pin_latency(Time pin) {
+        const double scan_ui = 127 * 25.0 * 7.0 / 12500.0;
+        const double ui = to_ui(pin);
+        const double past = ui - std::floor(ui);
+        const double edge = past < 0.001 || past > 0.999 ? 0.0 : 1.0 - past;
+        return edge + 1.0 <= scan_ui ? kLatencyUi + edge : -1.0;
+    }
+
+    void check_exact_latency(int64_t slot, double latency, Time pin, std::vector<std::string> &problems) {
+        if (options_.exact_latency_ui < 0.0)
+            return;
+        const double tolerance = options_.exact_latency_ui;
+        const double due = pin_latency(pin);
+        if (due < 0.0)
+            problems.push_back("pin time " + fixed(to_ui(pin)) + " UI leaves the latency to the eye width");
+        else if (std::fabs(latency - due) > tolerance)
+            problems.push_back("latency " + fixed(latency) + " UI where the pin time gives " + fixed(due) + " UI");
+
+        if (slot < outage_from_) {
+            latency_before_ = latency;
+            before_outage_ = true;
+        } else if (outage_until_ >= 0 && slot >= outage_until_) {
+            after_min_ = after_count_ ? std::min(after_min_, latency) : latency;
+            after_max_ = after_count_ ? std::max(after_max_, latency) : latency;
+            ++after_count_;
+            if (before_outage_ && std::fabs(latency - latency_before_) > tolerance)
+                problems.push_back("latency " + fixed(latency) + " UI after the outage, " +
+                                   fixed(latency_before_) + " UI before it");
+        }
     }
 
     void recovered(int region, RegionWatch &watch) {
@@ -1262,6 +1439,18 @@ private:
     int first_aligned_region_ = -1;
     bool late_start_failed_ = false;
     Time trained_at_ = -1;
+
+    // Lanes that start again, and the delay line of each lane 0
+    bool quiet_ = false;
+    std::vector<Restart> restarts_;
+    std::array<DelayWatch, l1t::kRegions> delay_{};
+    unsigned delay_loadn_ = 0x3f;
+    uint64_t delay_taps_ = 0;
+    std::array<std::vector<int>, l1t::kRegions> aligned_taps_;
+    int64_t outage_from_ = INT64_MAX, outage_until_ = -1;
+    bool before_outage_ = false;
+    double latency_before_ = 0, after_min_ = 0, after_max_ = 0;
+    int after_count_ = 0;
 
     // Phase in use, as the offset of T(e) from the period start
     bool grid_valid_ = false;
@@ -1494,6 +1683,7 @@ int main(int argc, char **argv) {
             errors_seen = context->errorCount();
             context->gotFinish(false);
         }
+        scenario.on_delay_tap(now, top->lane0_loadn, top->lane0_tap);
         if (top->receiver_aligned != aligned_seen) {
             aligned_seen = top->receiver_aligned;
             scenario.on_aligned(now, aligned_seen);

@@ -21,7 +21,9 @@ module top_tb (
   output logic [5:0]  receiver_aligned,
   output logic        phase_awaiting,
   output logic [2:0]  phase_region,
-  output logic        left_lock
+  output logic        left_lock,
+  output logic [5:0]  lane0_loadn,
+  output logic [41:0] lane0_tap
 );
 
   wire phy_mdio;
@@ -51,6 +53,10 @@ module top_tb (
   // ==========================================================================
   for (genvar region = 0; region < 6; region++) begin : g_tap
     assign receiver_aligned[region] = board.core.g_region[region].receiver.aligned;
+
+    // Delay line of lane 0, at its control pin and its tap count
+    assign lane0_loadn[region]        = board.g_rx[5 * region].lane_io.delay_loadn;
+    assign lane0_tap[7 * region +: 7] = 7'(board.g_rx[5 * region].lane_io.delay.tap);
   end
 
   assign phase_awaiting = board.core.phase.awaiting;
