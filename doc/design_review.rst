@@ -313,3 +313,15 @@ specification and the test is planned.
        progress back to the first header entry (interface 4.6).
      - Host testbench sweeps arp_behind_request and
        tx_reset_during_response (passing).
+   * - DR32
+     - A lane without transitions that started sending during its delay scan
+       took the run that began at the tap where it started as its eye. Its
+       delay was set a few taps from a data edge, and with lane 0 of the
+       phase region the output left 1 UI later than before the outage.
+     - high
+     - A tap that fails without a transition in its search window starts
+       the scan again at tap 0 (5.1).
+     - Receive testbench training cases, tap within 1 of a whole scan
+       (passing). Board testbench cases restart_outage, restart_first_scan
+       and restart_retake, output time at the pins (passing).
+

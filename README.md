@@ -41,9 +41,9 @@ finish on a placement of 96 %.
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on clean clones of commits 3bb117a and 378c33b with no
-HOME: 9 targets passed, 0 failed, in 12 minutes each. Its pack reported 65,662 of 83,640 LUT
-sites, 36,124 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
+`make ci` passed on a clean clone of commit 095a9ca with no HOME: 9 targets
+passed, 0 failed, in 13 minutes. Its pack reported 65,682 of 83,640 LUT
+sites, 36,130 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
 The pack fails when any resource is over capacity.
 
 ## Status
@@ -61,17 +61,17 @@ model that it ran. Targets are those of the requirements.
 | Receive logic at 187 MHz out of context (a third above 140 MHz) | met | region receiver 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 (5a25bfe); frame start 213.9 MHz on seed 1 | runs/2026-12-22-first-route.md; make ooc, 3bb117a |
 | Transmit side at 187 MHz out of context | open | 187.7, 187.7 and 185.1 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 7f12df7 |
 | Host at 167 MHz out of context | met | eth_rx 188.3, eth_tx 187.9 MHz (seed 1) | make ooc UNIT=eth_host, 158c874 |
-| Unit testbenches against the model | met | engine 19,662, receive path 252,013, host 24 cases pass | make ci, 3bb117a |
-| Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 15 cases 5,924 passed, 0 failed; long set of 24 cases 9,751 passed, 0 failed | tb/top at 3bb117a, long at 3bb117a with the tolerance of 227d463 |
-| Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 3bb117a |
-| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 839.78 to 841 UI after frame bit 0 at the pin (specification 4.3); 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off | tb/top, 3bb117a |
+| Unit testbenches against the model | met | engine 19,662, receive path 252,037, host 24 cases pass | make ci, 095a9ca |
+| Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 16 cases 9,537 passed, 0 failed; long set of 26 cases 9,831 passed, 0 failed | tb/top, 095a9ca (long: 24 cases at 3f91181, the two restart cases at 095a9ca) |
+| Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 095a9ca |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 839.78 to 841 UI after frame bit 0 at the pin (specification 4.3); 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off, 840.624 at 672 ps after it, the same after every lane restarts inside a training scan | tb/top, 095a9ca |
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 2dcc1c1 |
-| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 3bb117a |
-| Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 3bb117a |
-| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad and clock delays of the board, the same on four seeds | runs/2026-12-23-phase-repairs.md, 3bb117a |
-| Board fits the LFE5U-85F | met | 65,662 of 83,640 LUT sites (78.5 %) at pack; placed and routed at 88.1 to 88.5 % of the logic slices on four seeds | make ci and runs/2026-12-23-phase-repairs.md, 3bb117a |
-| Every clock met on the committed seed and one of three others, all four reported | met for setup, hold open | seeds 1, 3 and 4 meet every clock (tx_sclk 149.3, 148.1, 143.4; rx_sclk at least 142.2; engine_clk at least 88.6 MHz); seed 2 misses rx_sclk and tx_sclk by 0.110 to 0.126 ns; nextpnr reports no hold | runs/2026-12-23-phase-repairs.md, 3bb117a |
-| Bitstream packs | met | seeds 1 and 3 packed by make bitstream | runs/2026-12-23-phase-repairs.md, 3bb117a |
+| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 095a9ca |
+| Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 095a9ca |
+| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad and clock delays of the board, the same on every seed | runs/2026-12-23-late-start-training.md, 3f91181 |
+| Board fits the LFE5U-85F | met | 65,682 of 83,640 LUT sites (78.5 %) at pack; placed and routed at 88.3 to 88.4 % of the logic slices on four seeds | make ci and runs/2026-12-23-late-start-training.md, 3f91181 |
+| Every clock met on the committed seed and one of three others, all four reported | met for setup, hold open | seeds 1, 3 and 4 meet every clock (tx_sclk 146.3, 143.2, 148.0; rx_sclk at least 144.4; engine_clk at least 87.0 MHz); seed 2 misses rx_sclk[1] by 0.191 ns; nextpnr reports no hold | runs/2026-12-23-late-start-training.md, 3f91181 |
+| Bitstream packs | met | seeds 1 and 3 packed by make bitstream | runs/2026-12-23-late-start-training.md, 3f91181 |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -79,12 +79,16 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. Seed 2 of the layout of 3bb117a misses rx_sclk[0], rx_sclk[1] and
-   tx_sclk by 0.110 to 0.126 ns, while seeds 1, 3 and 4 meet every clock
-   (runs/2026-12-23-phase-repairs.md). Its receive paths end on the clock
-   enable of a status entry placed beside the engine, and its transmit path
-   on tx[0], whose pad lies three rows below the transmit box. The slack of
-   rx_sclk[1] on seed 4 is 0.111 ns. Hold is not reported by nextpnr
+1. Seed 2 of the layout of 3f91181 misses rx_sclk[1] by 0.191 ns, while
+   seeds 1, 3 and 4 meet every clock (runs/2026-12-23-late-start-training.md).
+   Its worst path runs from a receiver's frame checks through
+   status_write to the clock enable of a status entry placed 34 rows away,
+   the same kind of path on which seed 2 of 3bb117a missed rx_sclk by 0.110
+   to 0.126 ns (runs/2026-12-23-phase-repairs.md), where the transmit path
+   to tx[0], three rows below the transmit box, also missed. Registering
+   status_write and its entry in the receiver is the change these paths
+   point to, and it was not made. The smallest slack of a passing seed is
+   0.158 ns (tx_sclk, seed 3). Hold is not reported by nextpnr
    (entry 10).
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
@@ -184,7 +188,13 @@ here too.
     exercised through the frame start logic. Its side-reset cases place the
     lock window by the training times of the current RTL and fail with a
     message when the window misses. After a phase change it checks only the
-    upper limits of missing periods and idle frames.
+    upper limits of missing periods and idle frames. Its exact output time
+    holds only for a lane 0 on the UI grid or at least 0.22 UI after it,
+    because nearer the grid the eye chosen depends on the eye width, and the
+    restart cases use 672 ps. The lanes of the restart cases, and of the
+    receive bench's training cases, start where the trainer of 5c94ea0 was
+    at taps 108 to 118 of its silent scan. A trainer with another fault
+    that cuts the run elsewhere could pass them.
 24. A region that aligns again is reported bad for two to three events more
     than it must be, because the router counts it aligned only after two
     whole event periods. The engine decides on retraining once per period.
