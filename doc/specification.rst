@@ -270,9 +270,8 @@ region, as its receiver samples it, less 4 A(r) UI.
 
 The receiver samples bit 0 at the board UI edge that falls inside the bit
 after the lane's delay and labels it with the edge one UI earlier. T(e)
-therefore lies a UI after bit 0 reaches the pin (less 4 A(r) UI), where a is
-the delay at the lower edge of the eye in which the lane samples (section
-5.1). Eyes repeat every UI along the scan of 127 taps of 25 ps (1.78 UI). The
+therefore lies L after bit 0 reaches the pin (less 4 A(r) UI), where L is the
+delay at the lower edge of the eye in which the lane samples (section 5.1). Eyes repeat every UI along the scan of 127 taps of 25 ps (1.78 UI). The
 eye chosen is the first whole eye, whose lower edge lies in the first UI of
 the scan, or, where no whole eye fits, the longer of the two cut by the ends
 of the scan, whose lower edge lies between -0.22 and 1 UI. The first output
