@@ -1283,8 +1283,8 @@ private:
         plans_.erase(slot);
     }
 
-    // By specification 4.3 the output leaves 840 UI plus a after frame bit 0
-    // at the pin, where a is the delay at the lower edge of the eye chosen,
+    // By specification 4.3 the output leaves 840 UI plus L after frame bit 0
+    // at the pin, where L is the delay at the lower edge of the eye chosen,
     // the first whole eye of the 1.78 UI scan. For a pin time that lies f UI
     // past a UI edge that eye begins at 1 - f, and it is whole for any eye up
     // to 1 UI wide while 1 - f leaves a UI of scan above it. Earlier pin
@@ -1292,7 +1292,7 @@ private:
     // A pin time within 2 ps of the grid, as rounding to the picosecond
     // leaves it, gives 840 UI.
     static double pin_latency(Time pin) {
-        const double scan_ui = 127 * 25.0 * 7.0 / 12500.0;
+        const double scan_ui = to_ui(127 * 25);
         const double ui = to_ui(pin);
         const double past = ui - std::floor(ui);
         const double edge = past < 0.001 || past > 0.999 ? 0.0 : 1.0 - past;
