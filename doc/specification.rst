@@ -276,9 +276,11 @@ eye chosen is the first whole eye, whose lower edge lies in the first UI of
 the scan, or, where no whole eye fits, the longer of the two cut by the ends
 of the scan, whose lower edge lies between -0.22 and 1 UI. The first output
 bit therefore leaves between 839.78 and 841 UI after frame bit 0 reaches the
-pin, less 4 A(r) UI. The figure is the same for every event while the phase
-region's lane 0 stays trained, and it changes only when that lane is trained
-again.
+pin, less 4 A(r) UI. The range holds for a scan of lane 0 free of bit errors
+and of gaps shorter than a search window, since these can split an eye
+(section 5.1). A longer stop starts the scan again and leaves the range as it
+is. The figure is the same for every event while the phase region's lane 0
+stays trained, and it changes only when that lane is trained again.
 
 Each link-cycle clock (rx_sclk of each side and tx_sclk) is divided by a
 CLKDIVF from a 280 MHz edge clock whose edges meet the reference. A divider
@@ -362,12 +364,20 @@ frames checks each tap after a passing one at the recorded frame position
 first, and the centre at the position of the best run. Only when the pattern
 is not there within one search window is the tap searched at every position.
 
-The search window at a tap (65 link cycles) is longer than a frame, so a
-sending lane shows a transition in every window. A tap that fails without a
-single transition in its window ends the scan, which starts again at tap 0. A
-lane that starts or stops sending during a scan is therefore set from a scan
-in which it sent at every tap, and only the first tap of that scan can have
-seen part of a window.
+The search window at a tap (65 link cycles) is longer than a frame, and the
+sync holds transitions, so a sending lane never goes a whole window without
+one. A lane that does has stopped. The trainer watches for a stop in every
+state of its scan and across the steps between taps, and in the walk to the
+centre and the confirmation there. A stop ends the scan at once, and the scan
+starts again at tap 0. A lane that starts or stops sending during a scan is
+therefore set from a scan in which it sent at every tap, and only the first
+tap of that scan can have seen part of a window.
+
+A gap in sending that is shorter than a search window is not taken for a
+stop. It fails the taps whose sync or search window it
+covers, as a bit error does, and the scan goes on. The eye can then be split
+into shorter runs, and the lane can be set away from the centre of the eye or
+in another eye (section 4.3).
 
 A region is aligned when its five lanes are trained and their frame starts
 agree within one link cycle. The region receiver removes the lane skew, so that

@@ -217,17 +217,25 @@ module lane_trainer
   // ==========================================================================
   // Lane activity
   // ==========================================================================
-  // A search window is longer than a frame, so a sending lane has a
-  // transition in every window. A tap that fails without one shows only that
-  // the lane was silent, and a run that began there would not start at an
-  // edge of the eye, so the scan starts again from tap 0.
-  logic heard, silent_tap;
+  // The sync comes once a frame, so a sending lane has a transition in every
+  // search window. A lane with none for a whole window has stopped, whatever
+  // the trainer is doing, and a run that began or ended at the stop would not
+  // lie at an edge of the eye. The count runs through every state and across
+  // the steps between taps, and a stop sends the trainer back to LOAD, so the
+  // scan starts again at tap 0. A shorter gap is not taken for a stop and
+  // fails the taps whose sync it covers, as a bit error does.
+  localparam timer_t STOP_END = timer_count(SEARCH_CYCLES);
+
+  timer_t silence;
+  logic   stop;
 
   always_ff @(posedge clk)
-    heard <= state == SEARCH && (heard || raw[3:1] != raw[2:0] || raw[0] != raw_last[3]);
+    if (state == LOAD || has_transition(raw, raw_last[3]))
+      silence <= timer_count(0);
+    else if (silence != STOP_END)
+      silence <= timer_next(silence);
 
-  assign silent_tap = state == SEARCH && !expected && !sync_seen && !heard
-                   && wait_count == SEARCH_END;
+  assign stop = silence == STOP_END && !(state inside {LOAD, DONE});
 
   // ==========================================================================
   // Eye
@@ -298,7 +306,7 @@ module lane_trainer
   logic   restart;
 
   always_ff @(posedge clk) begin
-    restart <= reset || retrain || tap_done || expected_miss || state == STEP
+    restart <= reset || retrain || stop || tap_done || expected_miss || state == STEP
             || (state inside {LOAD, SETTLE, CENTRE} && wait_count == SETTLE_END)
             || (state == CENTRE && (!best_found || tap == best_centre));
     timer   <= timer_next(wait_count);
@@ -346,9 +354,10 @@ module lane_trainer
       move       <= 1'b0;
       direction  <= DIRECTION_UP;
       align_load <= '0;
-    end else if (retrain) begin
+    end else if (retrain || stop) begin
       state      <= LOAD;
-      lane       <= INPUT_LANES'(1);
+      if (retrain)
+        lane     <= INPUT_LANES'(1);
       loadn      <= 1'b0;
       move       <= 1'b0;
       align_load <= '0;
@@ -407,7 +416,7 @@ module lane_trainer
             lane  <= lane << 1;
             state <= LOAD;
           end
-        end else if (confirming || silent_tap)
+        end else if (confirming)
           state <= LOAD;
         else if (scan_end) begin
           state     <= CENTRE;

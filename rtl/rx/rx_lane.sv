@@ -94,7 +94,7 @@ module rx_lane
   // every period of the link-cycle count holds a transition.
   logic quiet, transition;
 
-  assign transition = (raw[3:1] != raw[2:0]) || raw[0] != raw_last[3];
+  assign transition = has_transition(raw, raw_last[3]);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

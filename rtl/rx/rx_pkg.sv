@@ -45,6 +45,12 @@ package rx_pkg;
 
   localparam logic [7:0] SYNC_GROUPS = sync_in_time_order();
 
+  // A lane has a transition in a link cycle when two neighbouring bits of its
+  // group differ, or bit 0 differs from the last bit of the group before.
+  function automatic logic has_transition(input logic [3:0] group, input logic last_bit);
+    return group[3:1] != group[2:0] || group[0] != last_bit;
+  endfunction
+
   // CRC state that gives CRC_INIT after n zero bits
   function automatic logic [31:0] crc_ahead(input int bits);
     logic [31:0] state;
