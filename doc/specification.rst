@@ -271,16 +271,17 @@ region, as its receiver samples it, less 4 A(r) UI.
 The receiver samples bit 0 at the board UI edge that falls inside the bit
 after the lane's delay and labels it with the edge one UI earlier. T(e)
 therefore lies L after bit 0 reaches the pin (less 4 A(r) UI), where L is the
-delay at the lower edge of the eye in which the lane samples (section 5.1). Eyes repeat every UI along the scan of 127 taps of 25 ps (1.78 UI). The
-eye chosen is the first whole eye, whose lower edge lies in the first UI of
-the scan, or, where no whole eye fits, the longer of the two cut by the ends
-of the scan, whose lower edge lies between -0.22 and 1 UI. The first output
-bit therefore leaves between 839.78 and 841 UI after frame bit 0 reaches the
-pin, less 4 A(r) UI. The range holds for a scan of lane 0 free of bit errors
-and of gaps shorter than a search window, since these can split an eye
-(section 5.1). A longer stop starts the scan again and leaves the range as it
-is. The figure is the same for every event while the phase region's lane 0
-stays trained, and it changes only when that lane is trained again.
+delay at the lower edge of the eye in which the lane samples (section 5.1).
+Eyes repeat every UI along the scan of 127 taps of 25 ps (1.78 UI). The eye
+chosen is the first whole eye, whose lower edge lies in the first UI of the
+scan, or, where no whole eye fits, the longer of the two cut by the ends of
+the scan, whose lower edge lies between -0.22 and 1 UI. The first output bit
+therefore leaves between 839.78 and 841 UI after frame bit 0 reaches the pin,
+less 4 A(r) UI. The range holds for a scan of lane 0 free of bit errors and of
+gaps that leave a transition in every search window, since these can split an
+eye (section 5.1). A stop starts the scan again and leaves the range as it is.
+The figure is the same for every event while the phase region's lane 0 stays
+trained, and it changes only when that lane is trained again.
 
 Each link-cycle clock (rx_sclk of each side and tx_sclk) is divided by a
 CLKDIVF from a 280 MHz edge clock whose edges meet the reference. A divider
@@ -366,18 +367,22 @@ is not there within one search window is the tap searched at every position.
 
 The search window at a tap (65 link cycles) is longer than a frame, and the
 sync holds transitions, so a sending lane never goes a whole window without
-one. A lane that does has stopped. The trainer watches for a stop in every
+one. The longest constant run a lane can send is 246 UI (61.5 link cycles),
+from the two zeros that end the sync to the end of a frame of zeros. A lane
+that shows no transition for a whole window has stopped. The trainer watches for a stop in every
 state of its scan and across the steps between taps, and in the walk to the
 centre and the confirmation there. A stop ends the scan at once, and the scan
 starts again at tap 0. A lane that starts or stops sending during a scan is
 therefore set from a scan in which it sent at every tap, and only the first
 tap of that scan can have seen part of a window.
 
-A gap in sending that is shorter than a search window is not taken for a
-stop. It fails the taps whose sync or search window it
-covers, as a bit error does, and the scan goes on. The eye can then be split
-into shorter runs, and the lane can be set away from the centre of the eye or
-in another eye (section 4.3).
+A gap in sending is a stop when it fills a search window together with the
+constant bits of the frames on either side, so a gap of a few link cycles over
+the sync of an idle frame is one. A gap that leaves a transition in every
+window fails the taps whose sync or search window it covers, as a bit error
+does, and the scan goes on. The eye can then be split into shorter runs, and
+the lane can be set away from the centre of the eye or in another eye
+(section 4.3).
 
 A region is aligned when its five lanes are trained and their frame starts
 agree within one link cycle. The region receiver removes the lane skew, so that

@@ -222,8 +222,8 @@ module lane_trainer
   // the trainer is doing, and a run that began or ended at the stop would not
   // lie at an edge of the eye. The count runs through every state and across
   // the steps between taps, and a stop sends the trainer back to LOAD, so the
-  // scan starts again at tap 0. A shorter gap is not taken for a stop and
-  // fails the taps whose sync it covers, as a bit error does.
+  // scan starts again at tap 0. A gap that leaves a transition in every
+  // window fails the taps whose sync it covers, as a bit error does.
   localparam timer_t STOP_END = timer_count(SEARCH_CYCLES);
 
   timer_t silence;

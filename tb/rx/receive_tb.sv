@@ -185,6 +185,7 @@ module receive_tb;
   // ==========================================================================
   logic                                pad [REGIONS][INPUT_LANES];
   bit                                  silent [REGIONS][INPUT_LANES];
+  bit                                  flat [REGIONS];
 
   // Each frame is built one frame period before its first bit is due
   initial
@@ -222,6 +223,8 @@ module receive_tb;
           else
             jitter = JITTER * ($urandom_range(2000, 0) / 1000.0 - 1.0);
           value  = frame_bits[region][number % HISTORY][position];
+          if (flat[region] && frame_ui >= 8)
+            value = 1'b0;
           if (lost_first[region] >= 0 && lane == lost_lane[region] &&
               number >= lost_first[region] && number < lost_first[region] + lost_frames)
             value = 1'b0;
@@ -448,9 +451,10 @@ module receive_tb;
   localparam real TAP_STEP = 0.025;
 
   logic [REGIONS-1:0][INPUT_LANES-1:0][6:0] delay_tap;
-  int chosen_tap [REGIONS][INPUT_LANES];
-  int chosen_position [REGIONS][INPUT_LANES];
-  int trainings [REGIONS][INPUT_LANES];
+  int  chosen_tap [REGIONS][INPUT_LANES];
+  int  chosen_position [REGIONS][INPUT_LANES];
+  int  trainings [REGIONS][INPUT_LANES];
+  real trained_time [REGIONS][INPUT_LANES];
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_training
     localparam int SIDE = region / 3;
@@ -465,8 +469,28 @@ module receive_tb;
           chosen_position[region][lane] = 4 * int'(cycle % longint'(EVENT_LINK_CYCLES))
                                         + int'(g_region[region].receiver.align_offset);
           trainings[region][lane]++;
+          trained_time[region][lane] = $realtime;
         end
     end
+  end
+
+  // Trainer probes, read only to place a stop in the scan. The state codes
+  // follow the order of the trainer's state type.
+  localparam logic [2:0] TRAINER_SEARCH = 3'd2;
+  localparam logic [2:0] TRAINER_CHECK  = 3'd3;
+  localparam logic [2:0] TRAINER_CENTRE = 3'd5;
+
+  logic [REGIONS-1:0][2:0] trainer_state;
+  logic [REGIONS-1:0][6:0] trainer_tap;
+  logic [REGIONS-1:0][1:0] trainer_frames;
+  logic [REGIONS-1:0]      trainer_expected, trainer_first_lane;
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_trainer_probe
+    assign trainer_state[region]      = 3'(g_region[region].receiver.trainer.state);
+    assign trainer_tap[region]        = g_region[region].receiver.trainer.tap;
+    assign trainer_frames[region]     = 2'(g_region[region].receiver.trainer.frames);
+    assign trainer_expected[region]   = g_region[region].receiver.trainer.expected;
+    assign trainer_first_lane[region] = g_region[region].receiver.trainer.lane[0];
   end
 
   // A tap can fail when its sampling edge lies within the source jitter of a
@@ -516,17 +540,21 @@ module receive_tb;
   // tap. The edge check asks for a quarter eye, which leaves room for a tap
   // of centring error and fails a tap taken from a run that a late start has
   // cut to less than half the eye.
-  task automatic compare_scan(input int region, input int reference, input string name);
+  // With own_eye the taps are held to the centre of the bench eye instead,
+  // for lanes whose timing moved after the whole scan.
+  task automatic compare_scan(input int region, input int reference, input string name,
+                              input bit own_eye = 1'b0);
     string tap_misses, position_misses, edge_misses;
     tap_misses      = "";
     position_misses = "";
     edge_misses     = "";
     for (int lane = 0; lane < INPUT_LANES; lane++) begin
-      int first, width, distance, tap, position;
+      int first, width, distance, tap, position, expected;
       bench_eye(region, lane, first, width);
       tap      = chosen_tap[region][lane];
       position = chosen_position[region][lane];
       distance = edge_distance(region, lane, tap);
+      expected = own_eye ? first + (width - 1) / 2 : whole_tap[reference][lane];
       if (trainings[region][lane] == 0) begin
         $display("  lane %0d.%0d  not trained", region, lane);
         tap_misses      = {tap_misses, $sformatf(" lane %0d untrained", lane)};
@@ -534,18 +562,19 @@ module receive_tb;
         edge_misses     = {edge_misses, $sformatf(" lane %0d untrained", lane)};
         continue;
       end
-      $display("  lane %0d.%0d  tap %3d  whole %3d  position %3d  whole %3d  eye %3d to %3d  edge %2d",
-               region, lane, tap, whole_tap[reference][lane], position, whole_position[reference][lane],
-               first, first + width - 1, distance);
-      if (distance_of(tap, whole_tap[reference][lane]) > 1)
-        tap_misses = {tap_misses, $sformatf(" lane %0d at %0d for %0d", lane, tap, whole_tap[reference][lane])};
+      $display("  lane %0d.%0d  tap %3d  %s %3d  position %3d  whole %3d  eye %3d to %3d  edge %2d",
+               region, lane, tap, own_eye ? "centre" : "whole", expected, position,
+               whole_position[reference][lane], first, first + width - 1, distance);
+      if (distance_of(tap, expected) > 1)
+        tap_misses = {tap_misses, $sformatf(" lane %0d at %0d for %0d", lane, tap, expected)};
       if (position != whole_position[reference][lane])
         position_misses = {position_misses, $sformatf(" lane %0d at %0d for %0d", lane, position,
                                                       whole_position[reference][lane])};
       if (distance < width / 4)
         edge_misses = {edge_misses, $sformatf(" lane %0d %0d taps from tap %0d", lane, distance, tap)};
     end
-    check(tap_misses == "", {name, ": taps within 1 of the whole scan", tap_misses});
+    check(tap_misses == "", {name, own_eye ? ": taps within 1 of the eye centre" : ": taps within 1 of the whole scan",
+                             tap_misses});
     check(position_misses == "", {name, ": bit positions of the whole scan", position_misses});
     check(edge_misses == "", {name, ": taps a quarter eye from a failing tap", edge_misses});
   endtask
@@ -760,6 +789,7 @@ module receive_tb;
   // ==========================================================================
   int  fault_frame;
   real wait_limit;
+  real reset_release;
 
   initial begin
     bit crc_check [];
@@ -791,6 +821,7 @@ module receive_tb;
       training_setup();
     #(100.0);
     rx_reset_request = '0;
+    reset_release    = $realtime;
     #(50.0);
     engine_reset_request = 1'b0;
 
@@ -950,7 +981,8 @@ module receive_tb;
   // 1.30 ns less 120 ps per lane after it on the right, with no skew. Regions
   // 0 and 3 send from the reset and give the whole scans. The other regions
   // stay silent until a moment inside a scan.
-  int reference_of [REGIONS] = '{0, 0, 0, 3, 3, 3};
+  int  reference_of [REGIONS] = '{0, 0, 0, 3, 3, 3};
+  real whole_time [REGIONS];
 
   task automatic training_setup();
     for (int region = 0; region < REGIONS; region++) begin
@@ -987,6 +1019,7 @@ module receive_tb;
       centre = first + (width - 1) / 2;
       whole_tap[region][lane]      = chosen_tap[region][lane];
       whole_position[region][lane] = chosen_position[region][lane];
+      whole_time[region]           = trained_time[region][INPUT_LANES - 1] - reset_release;
       $display("  lane %0d.%0d  tap %3d  position %3d  eye %3d to %3d  edge %2d", region, lane,
                chosen_tap[region][lane], chosen_position[region][lane], first, first + width - 1,
                edge_distance(region, lane, chosen_tap[region][lane]));
@@ -996,10 +1029,7 @@ module receive_tb;
     check(misses == "", $sformatf("whole scans of region %0d within 1 tap of the eye centre%s", region, misses));
   endtask
 
-  // Silent until the region drops its alignment, then for a pause. A burst,
-  // when given, is sent from the loss and ahead of the pause.
-  task automatic restart_after_loss(input int region, input real burst, input real pause,
-                                    input string name);
+  task automatic lose_region(input int region);
     real limit;
     silence(region);
     for (int lane = 0; lane < INPUT_LANES; lane++)
@@ -1008,6 +1038,14 @@ module receive_tb;
     while (aligned[region] && $realtime < limit)
       @(posedge sclk[region / 3]);
     check(!aligned[region], $sformatf("region %0d lost with its lanes silent", region));
+  endtask
+
+  // Silent until the region drops its alignment, then for a pause. A burst,
+  // when given, is sent from the loss and ahead of the pause.
+  task automatic restart_after_loss(input int region, input real burst, input real pause,
+                                    input string name);
+    real limit;
+    lose_region(region);
 
     if (burst > 0.0) begin
       start_lanes(region, $realtime, "burst after the loss");
@@ -1018,6 +1056,131 @@ module receive_tb;
     limit = $realtime + wait_limit;
     while (!(trainings[region][INPUT_LANES - 1] > 0 && aligned[region]) && $realtime < limit)
       @(posedge sclk[region / 3]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stops inside a scan
+  // --------------------------------------------------------------------------
+  typedef enum {CHECK_FRAME, EXPECTED_SEARCH, ACROSS_STEP, CENTRE_WALK} stop_place_t;
+
+  // Pad time of a UI of lane 0, counted from the start of a frame
+  function automatic real lane_time(input int region, input int number, input int frame_ui);
+    return T0 + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI + lane_extra[region][0]
+         + (real'(number) * FRAME_UI + frame_ui) * UI;
+  endfunction
+
+  function automatic int frame_at(input int region, input real time_now);
+    return int'($floor((time_now - lane_time(region, 0, 0)) / FRAME_TIME));
+  endfunction
+
+  function automatic bit at_place(input int region, input stop_place_t place, input int tap);
+    if (!trainer_first_lane[region] || trainer_tap[region] != 7'(tap))
+      return 1'b0;
+    case (place)
+      CHECK_FRAME:     return trainer_state[region] == TRAINER_CHECK && trainer_frames[region] == 2'd2;
+      EXPECTED_SEARCH: return trainer_state[region] == TRAINER_SEARCH && trainer_expected[region];
+      ACROSS_STEP:     return trainer_state[region] == TRAINER_CHECK && trainer_frames[region] == 2'd3;
+      CENTRE_WALK:     return trainer_state[region] == TRAINER_CENTRE;
+      default:         return 1'b0;
+    endcase
+  endfunction
+
+  // Every lane of the region is held low from one UI of lane 0 to another,
+  // and may come back later by shift.
+  task automatic stop_lanes(input int region, input int number, input int first_ui, input int end_ui,
+                            input real shift, input string name);
+    real start;
+    start = lane_time(region, number, first_ui) - UI / 2.0;
+    check(start > $realtime, $sformatf("%s: stop placed after the trainer reached it", name));
+    if (start > $realtime)
+      #(start - $realtime);
+    $display("  %s: held low at %.1f us for %0d link cycles from frame UI %0d", name,
+             $realtime / 1000.0, (end_ui - first_ui) / 4, first_ui);
+    silence(region);
+    for (int lane = 0; lane < INPUT_LANES; lane++)
+      lane_extra[region][lane] += shift;
+    #(lane_time(region, number, end_ui) - UI / 2.0 - $realtime);
+    for (int lane = 0; lane < INPUT_LANES; lane++)
+      silent[region][lane] = 1'b0;
+  endtask
+
+  // Every stop is placed by frame rather than by link cycle, because an idle
+  // lane has transitions only from beat 62 to beat 2, and the syncs that a
+  // stop covers decide what the trainer sees. One that ends in beat 2, after
+  // a sync and ahead of the header, leaves a trainer that listens only in
+  // its search window a transition and no sync.
+  task automatic stop_in_scan(input int region, input int reference, input stop_place_t place,
+                              input int tap, input string name);
+    string label;
+    real   limit;
+    int    number, frame_ui;
+    bit    placed;
+    label = $sformatf("region %0d, %s at tap %0d", region, name, tap);
+    lose_region(region);
+    start_lanes(region, $realtime, "send from the loss");
+
+    // Lane 0 at the tap
+    limit = $realtime + wait_limit;
+    while (!at_place(region, place, tap) && $realtime < limit)
+      @(posedge sclk[region / 3]);
+    placed = at_place(region, place, tap);
+    check(placed, {label, ": lane 0 scan reached the stop"});
+
+    // The walk stop lasts 100 link cycles, and the lanes come back 0.3 UI
+    // later, as a sender that restarts can. Otherwise a trainer that ignored
+    // the stop would confirm the old centre and set the lane as well.
+    if (placed) begin
+      number   = frame_at(region, $realtime);
+      frame_ui = int'($floor(($realtime - lane_time(region, number, 0)) / UI));
+
+      // UI from the start of the frame last checked
+      case (place)
+        CHECK_FRAME:     stop_lanes(region, number, 60, FRAME_UI + 180, 0.0, label);
+        EXPECTED_SEARCH: stop_lanes(region, number, 80, 2 * FRAME_UI + 8, 0.0, label);
+        ACROSS_STEP:     stop_lanes(region, number, 60, 2 * FRAME_UI + 8, 0.0, label);
+        CENTRE_WALK:     stop_lanes(region, number, frame_ui + 8, frame_ui + 408, 0.3 * UI, label);
+        default: ;
+      endcase
+    end
+
+    limit = $realtime + wait_limit;
+    while (!(trainings[region][INPUT_LANES - 1] > 0 && aligned[region]) && $realtime < limit)
+      @(posedge sclk[region / 3]);
+    compare_scan(region, reference, label, place == CENTRE_WALK);
+  endtask
+
+  // The sync ends in two zeros, so zeros from there to the end of the frame
+  // give the longest run that a frame can hold, 246 UI. It is shorter than a
+  // search window, and every lane must train from one scan. Every tap takes
+  // at least 0.5 us, so a scan started again from tap 20 or later overruns
+  // the margin. The frames are made whole as lane 4 loads, ahead of the first
+  // frame that the region checks.
+  localparam real FLAT_MARGIN = 10.0e3;
+
+  task automatic flat_frames(input int region, input int reference, input string name);
+    string label;
+    real   limit, start, duration;
+    label = $sformatf("region %0d, %s", region, name);
+    lose_region(region);
+    flat[region] = 1'b1;
+    start = $realtime;
+    start_lanes(region, start, name);
+
+    limit = $realtime + wait_limit;
+    while (trainings[region][INPUT_LANES - 1] == 0 && $realtime < limit)
+      @(posedge sclk[region / 3]);
+    flat[region] = 1'b0;
+    duration = trained_time[region][INPUT_LANES - 1] - start;
+    $display("  region %0d trained in %.1f us, region %0d from its reset in %.1f us", region,
+             duration / 1000.0, reference, whole_time[reference] / 1000.0);
+    check(trainings[region][INPUT_LANES - 1] > 0 && duration < whole_time[reference] + FLAT_MARGIN,
+          {label, ": lanes trained in the time of the whole scans"});
+    compare_scan(region, reference, label);
+
+    limit = $realtime + wait_limit;
+    while (!aligned[region] && $realtime < limit)
+      @(posedge sclk[region / 3]);
+    check(aligned[region] && trainings[region][0] == 1, {label, ": aligned on whole frames without retraining"});
   endtask
 
   // A scan of lane 0 takes about 200 us. Every start falls where a trainer
@@ -1056,6 +1219,13 @@ module receive_tb;
     join
     compare_scan(1, 0, "region 1, start inside the lane 0 scan after a loss");
     compare_scan(4, 3, "region 4, start inside the lane 0 scan after a loss");
+
+    // Stops in the middle of the eye, and the longest constant run
+    fork
+      stop_in_scan(1, 0, CHECK_FRAME, whole_tap[0][0], "stop in a check");
+      stop_in_scan(4, 3, ACROSS_STEP, whole_tap[3][0] - 1, "stop across a step");
+      flat_frames(2, 0, "frames flat after the sync");
+    join
     if (!long_run)
       return;
 
@@ -1073,6 +1243,21 @@ module receive_tb;
     join
     compare_scan(1, 0, "region 1, burst stopping inside the lane 0 scan");
     compare_scan(4, 3, "region 4, burst stopping inside the lane 0 scan");
+
+    // Stops after a passing tap, and the other sides of the short set
+    fork
+      stop_in_scan(2, 0, EXPECTED_SEARCH, whole_tap[0][0] + 3, "stop after a passing tap");
+      stop_in_scan(5, 3, EXPECTED_SEARCH, whole_tap[3][0] + 3, "stop after a passing tap");
+      stop_in_scan(1, 0, ACROSS_STEP, whole_tap[0][0] - 1, "stop across a step");
+      stop_in_scan(4, 3, CHECK_FRAME, whole_tap[3][0], "stop in a check");
+    join
+
+    // Stops in the walk to the centre, and the longest run on the right side
+    fork
+      stop_in_scan(2, 0, CENTRE_WALK, whole_tap[0][0] + 20, "stop in the walk to the centre");
+      stop_in_scan(5, 3, CENTRE_WALK, whole_tap[3][0] + 20, "stop in the walk to the centre");
+      flat_frames(4, 3, "frames flat after the sync");
+    join
   endtask
 
   task automatic finish_run();
