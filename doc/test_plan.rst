@@ -33,12 +33,17 @@ Receive testbench           lanes, receivers, router, late   tb/rx/run.sh
 Receive training cases      lanes silent from the reset or   tb/rx/run.sh
                             after a loss that start inside
                             a scan (lane 0 early, middle,
-                            late, lane 2), against a whole
+                            late, lane 2), stops of about
+                            100 link cycles in a check and
+                            across a step, frames of zeros
+                            after the sync, against a whole
                             scan: tap within 1, same bit
                             position, a quarter eye from a
                             failing tap
 Receive training, long      later starts after a loss, a     tb/rx/run.sh long
-                            burst that stops inside a scan
+                            burst that stops inside a scan,
+                            stops after a passing tap and
+                            in the walk to the centre
 Back-end testbench          axis, stitcher, sorter, framer   tb/back/run.sh
 Host testbench              RGMII frames, ARP, requests,     tb/host/run.sh
                             drop rules, resets of each side

@@ -36,6 +36,8 @@ struct LaneSetup {
     std::bitset<kInputLanes> drifting;
     Time drift_step  = 2;
     Time drift_limit = 100;
+    Time stop_from   = -1;   // every lane low from here
+    Time stop_until  = -1;
 };
 
 // Bit j of a lane's 252-bit group sequence in one frame
@@ -112,11 +114,13 @@ private:
         const bool stuck = plan.stuck[lane.index];
         const int late = plan.late[lane.index] ? 1 : 0;
         for (; lane.bit < kFrameUi; ++lane.bit) {
-            const bool value = !stuck &&
+            const Time time = bit_time(lane.index, lane.slot, lane.bit + late);
+            const bool stopped = time >= setup_.stop_from && time < setup_.stop_until;
+            const bool value = !stuck && !stopped &&
                 lane_bit(plan.frames[lane.index / kRegionLanes], region_lane, lane.bit);
             if (value != lane.level) {
                 lane.next_level = value;
-                pending_.push({bit_time(lane.index, lane.slot, lane.bit + late), lane.index});
+                pending_.push({time, lane.index});
                 ++lane.bit;
                 return;
             }

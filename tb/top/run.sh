@@ -90,6 +90,12 @@ mix="--random 40"
 # edge, where a scan begun high in the delay range centres on the next bit.
 scan="--offsets 0,0,0,0,0,0 --input-phase-ps 672 --tolerance-ui 0.65 --exact-latency-ui 0.02 --restart-in-scan"
 
+# Lanes that stop for longer than a search window inside the first scan of
+# lane 0. Every lane sends at the phase of lane 0, whose first whole eye puts
+# the output 0.72 to 0.77 UI after 840 UI for the phases used.
+stop="--offsets 0,0,0,0,0,0 --max-skew-ps 0 --drifting-lanes 0 --same-phase --tolerance-ui 0.8
+  --exact-latency-ui 0.02 --restart-in-scan"
+
 case $mode in
   short)
     runs=(
@@ -118,6 +124,7 @@ case $mode in
       "stuck_lane|--random 60 --seed 17 --stuck-lane 7 --time-limit-us 3000"
       "restart_outage|--random 80 --seed 51 $scan --max-skew-ps 0 --drifting-lanes 0 --outage 40:400
         --time-limit-us 5000"
+      "stop_in_scan|$mix --seed 61 $stop --input-phase-ps 446 --stop 200:0.777 --time-limit-us 3000"
     ) ;;
   long)
     runs=(
@@ -169,6 +176,8 @@ case $mode in
         --time-limit-us 3000"
       "restart_retake|$mix --seed 53 $scan --mistimed 2:5 --first-region 2:1254 --phase-changes 1
         --time-limit-us 7000"
+      "stop_near_window|$mix --seed 62 $stop --input-phase-ps 415 --stop 185.6:0.5 --time-limit-us 3000"
+      "stop_late_in_scan|$mix --seed 63 $stop --input-phase-ps 490 --stop 225.6:0.75 --time-limit-us 3000"
     ) ;;
 esac
 
@@ -212,7 +221,7 @@ for run in "${runs[@]}"; do
   log=$build/top_tb_${mode}_$name.log
   read -r status took <"$log.status" 2>/dev/null || { status=1; took=0; }
   echo "== $name ($took s, log $log)"
-  grep -E '^(FAIL|training|recovery|restart|outage|phase|side reset|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
+  grep -E '^(FAIL|training|recovery|restart|outage|stop|phase|side reset|clock phase|latency:|frames|events|board reset|simulated)' "$log" |
     head -60 | cut -c1-240 || true
 
   summary=$(tail -1 "$log")

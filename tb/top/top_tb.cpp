@@ -55,7 +55,10 @@ struct Options {
     double quiet_until_us = 0.0;
     int outage_at = -1;
     double outage_us = 0.0;
+    double stop_from_us = -1.0;
+    double stop_us = 0.0;
     bool restart_in_scan = false;
+    bool same_phase = false;
     int phase_changes = 0;
     std::bitset<l1t::kRegions> silent;
 
@@ -179,6 +182,10 @@ Options parse_options(int argc, char **argv) {
             options.restart_in_scan = true;
             continue;
         }
+        if (name == "--same-phase") {
+            options.same_phase = true;
+            continue;
+        }
         if (i + 1 >= argc)
             usage(name + " needs a value");
         const std::string value = argv[++i];
@@ -259,6 +266,15 @@ Options parse_options(int argc, char **argv) {
                 options.outage_at = std::stoi(value.substr(0, colon));
                 options.outage_us = std::stod(value.substr(colon + 1));
             }
+            else if (name == "--stop") {
+                const size_t colon = value.find(':');
+                if (colon == std::string::npos)
+                    usage("--stop takes FROM:LENGTH in us");
+                options.stop_from_us = std::stod(value.substr(0, colon));
+                options.stop_us = std::stod(value.substr(colon + 1));
+                if (options.stop_from_us < 0.0)
+                    usage("a stop starts at a positive time");
+            }
             else if (name == "--phase-changes")     options.phase_changes = std::stoi(value);
             else if (name == "--silent") {
                 for (size_t position = 0; position < value.size();) {
@@ -290,6 +306,8 @@ Options parse_options(int argc, char **argv) {
         usage("--quiet-until holds every region and cannot be given with --first-region");
     if (options.outage_at >= 0 && options.outage_us <= 0.0)
         usage("an outage lasts a positive time");
+    if (options.stop_from_us >= 0.0 && options.stop_us <= 0.0)
+        usage("a stop lasts a positive time");
     if (options.max_skew < 0 || options.max_skew > 2381)
         usage("lane skew is limited to a third of a link cycle (2,381 ps)");
     if (options.input_phase < 0 || options.input_phase >= ui_time(1))
@@ -366,6 +384,13 @@ public:
             unlock_from_ = Time(options_.unlock_from_us * 1e6);
             unlock_until_ = unlock_from_ + Time(options_.unlock_length_us * 1e6);
         }
+        if (options_.stop_from_us >= 0.0) {
+            stop_from_ = Time(std::llround(options_.stop_from_us * 1e6));
+            stop_until_ = stop_from_ + Time(std::llround(options_.stop_us * 1e6));
+            for (int region = 0; region < l1t::kRegions; ++region)
+                if (!dead(region))
+                    restarts_.push_back({stop_until_, region, "stop"});
+        }
     }
 
     // Silent regions and regions with a stuck lane never align
@@ -398,7 +423,7 @@ public:
             if (settled && next_event_ < int(events_.size())) {
                 plan.event = next_event_++;
                 record = &events_[plan.event].record;
-            } else if (!settled || !finished_injections(step)) {
+            } else if (!settled || !finished_injections(step) || before_stop_end(slot)) {
                 filler_events_.push_back(filler_.next());
                 plan.random = true;
                 plan.event = -int(filler_events_.size()) - 1;
@@ -411,6 +436,9 @@ public:
         encode_frames(record, slot, plan);
         if (phase_ == Phase::running)
             inject(step, slot, plan);
+        for (int region = 0; region < l1t::kRegions; ++region)
+            if (!dead(region) && cut_by_stop(region, slot))
+                mark_fault(slot, plan, region, Fault::lost_lane);
         if (move_slot_ >= 0 && slot >= move_slot_)
             plan.late.set(size_t(options_.move_lane));
 
@@ -526,6 +554,15 @@ public:
             delay_loadn_ = loadn;
             delay_taps_ = taps;
         }
+        // The end of a stop finds lane 0 loaded whatever the stop cut, so
+        // its start is checked as well
+        if (stop_until_ > 0 && now >= stop_from_ && stop_taps_.empty())
+            for (int region = 0; region < l1t::kRegions; ++region) {
+                stop_taps_.push_back(delay_[region].tap);
+                if (options_.restart_in_scan && !dead(region) && !scanning(region, now))
+                    fail(now, "stop: lane 0 of region " + std::to_string(region) +
+                                  " not in its delay scan when the stop began");
+            }
 
         for (size_t i = 0; i < restarts_.size();) {
             const Restart &restart = restarts_[i];
@@ -533,15 +570,13 @@ public:
                 ++i;
                 continue;
             }
-            const DelayWatch &delay = delay_[restart.region];
-            const bool scanning = !aligned_at(restart.region, now) && !delay.down && delay.active >= 0 &&
-                                  now - delay.active <= kScanActivity;
+            const bool in_scan = scanning(restart.region, now);
             char line[200];
             std::snprintf(line, sizeof line, "restart: region %d sends again at %.3f us after its %s, lane 0 %s at tap %d",
                           restart.region, to_us(restart.when), restart.cause,
-                          scanning ? "in its delay scan" : "not in its delay scan", delay.tap);
+                          in_scan ? "in its delay scan" : "not in its delay scan", delay_[restart.region].tap);
             recoveries_.push_back(line);
-            if (!scanning && options_.restart_in_scan)
+            if (!in_scan && options_.restart_in_scan)
                 fail(now, line);
             restarts_.erase(restarts_.begin() + long(i));
         }
@@ -696,6 +731,14 @@ public:
                 std::printf(", latency %.3f UI before, %.3f to %.3f UI after", latency_before_, after_min_, after_max_);
             std::printf("\n");
         }
+        if (stop_until_ > 0) {
+            std::string taps;
+            for (int tap : stop_taps_)
+                taps += " " + std::to_string(tap);
+            std::printf("stop: every lane low from %.3f to %.3f us (%.0f ns), lane 0 taps at its start%s\n",
+                        to_us(stop_from_), to_us(stop_until_), double(stop_until_ - stop_from_) * 1e-3,
+                        taps.empty() ? " not reached" : taps.c_str());
+        }
         for (const std::string &line : recoveries_)
             std::printf("%s\n", line.c_str());
         if (latency_count_ > 0)
@@ -798,6 +841,18 @@ private:
 
     int64_t outage_periods() const {
         return (Time(options_.outage_us * 1e6) + kFramePs - 1) / kFramePs;
+    }
+
+    // A frame counts as cut when any lane of its region, at its largest skew
+    // and drift or a UI off lane 0, could send a bit inside the stop
+    bool cut_by_stop(int region, int64_t slot) const {
+        const Time spread = options_.max_skew + options_.drift_limit + ui_time(1);
+        const Time start = lane0_start(region, slot);
+        return stop_until_ > 0 && start - spread < stop_until_ && start + kFramePs + spread > stop_from_;
+    }
+
+    bool before_stop_end(int64_t slot) const {
+        return stop_until_ > 0 && input_start_ + slot * kFramePs <= stop_until_;
     }
 
     void mark_fault(int64_t slot, SlotPlan &plan, int region, Fault fault) {
@@ -908,6 +963,11 @@ private:
             level = change.second;
         }
         return level;
+    }
+
+    bool scanning(int region, Time now) const {
+        const DelayWatch &delay = delay_[region];
+        return !aligned_at(region, now) && !delay.down && delay.active >= 0 && now - delay.active <= kScanActivity;
     }
 
     bool aligned_throughout(int region, Time from, Time to) const {
@@ -1448,6 +1508,8 @@ private:
     uint64_t delay_taps_ = 0;
     std::array<std::vector<int>, l1t::kRegions> aligned_taps_;
     int64_t outage_from_ = INT64_MAX, outage_until_ = -1;
+    Time stop_from_ = -1, stop_until_ = -1;
+    std::vector<int> stop_taps_;
     bool before_outage_ = false;
     double latency_before_ = 0, after_min_ = 0, after_max_ = 0;
     int after_count_ = 0;
@@ -1543,10 +1605,14 @@ LaneSetup lane_setup(const Options &options) {
     }
     setup.drift_step = options.drift_step;
     setup.drift_limit = options.drift_limit;
+    if (options.stop_from_us >= 0.0) {
+        setup.stop_from = Time(std::llround(options.stop_from_us * 1e6));
+        setup.stop_until = setup.stop_from + Time(std::llround(options.stop_us * 1e6));
+    }
     l1t::Random random(options.seed * 7919 + 13);
     for (int lane = 0; lane < kInputLanes; ++lane)
         setup.skew[lane] = (options.max_skew > 0 ? random.integer(0, int(options.max_skew)) : 0) +
-                           fraction[lane / kRegionLanes];
+                           (options.same_phase ? options.input_phase : 0) + fraction[lane / kRegionLanes];
 
     // Lane 0 of any region can carry the latency reference, so its skew sets
     // its phase against the UI grid and it never drifts
