@@ -319,9 +319,22 @@ specification and the test is planned.
        delay was set a few taps from a data edge, and with lane 0 of the
        phase region the output left 1 UI later than before the outage.
      - high
-     - A tap that fails without a transition in its search window starts
-       the scan again at tap 0 (5.1).
+     - A lane that shows no transition for a whole search window starts the
+       scan again at tap 0 (5.1).
      - Receive testbench training cases, tap within 1 of a whole scan
        (passing). Board testbench cases restart_outage, restart_first_scan
        and restart_retake, output time at the pins (passing).
+   * - DR33
+     - A stop of lane 0 in the check of a tap, in the search at the recorded
+       position or across a step failed that tap as a sync error, and the
+       scan went on. The eye was split into shorter runs, the lane was set
+       in the eye cut by the start of the scan, and the output left 1 UI
+       early.
+     - high
+     - The count of link cycles without a transition runs in every state
+       of the scan and across its steps, not only in the open search
+       window (5.1).
+     - Receive testbench stop cases, tap within 1 of a whole scan (passing).
+       Board testbench cases stop_in_scan, stop_near_window and
+       stop_late_in_scan, output time at the pins (passing).
 
