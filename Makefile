@@ -295,7 +295,7 @@ faults:
 # ----------------------------------------------------------------------------
 # The committed seed must meet every clock, and at least one of the others.
 # The four runs go side by side on one core each.
-PNR_SEED      := 1
+PNR_SEED      := 2
 RELEASE_SEEDS := 1 2 3 4
 
 release:

@@ -55,13 +55,16 @@ Board testbench             orangery_top from pins to pins,  tb/top/run.sh
                             edges, left PLL lock loss,
                             first frames, a lane never
                             toggling, every lane starting
-                            again during a training scan
+                            again during a training scan,
+                            every lane stopping for 777 ns
+                            inside the first scan
 Board testbench, long runs  divider start edges, engine      tb/top/run.sh long
                             clock phase, phase region, a
                             mistimed region aligned first
                             (DR14, DR15), board reset,
                             lanes starting in the first
-                            scan and before a retake
+                            scan and before a retake,
+                            stops at other taps and phases
 Four-state run              unknown outputs after reset      tb/top_icarus/run.sh
 Constraint check            LPF against this documentation   make check-constraints
 Crossing check              clock crossings of the netlist   make check-crossings

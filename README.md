@@ -41,9 +41,9 @@ finish on a placement of 96 %.
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on clean clones of commits 095a9ca and 09a757c with no
-HOME: 9 targets passed, 0 failed, in 13 minutes each. Its pack reported 65,682 of 83,640 LUT
-sites, 36,130 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
+`make ci` passed on a clean clone of commit c74cda1 with no HOME: 9 targets
+passed, 0 failed, in 13 minutes. Its pack reported 65,649 of 83,640 LUT
+sites, 36,166 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
 The pack fails when any resource is over capacity.
 
 ## Status
@@ -61,17 +61,17 @@ model that it ran. Targets are those of the requirements.
 | Receive logic at 187 MHz out of context (a third above 140 MHz) | met | region receiver 200.0, 204.1 and 198.4 MHz on seeds 1 to 3 (5a25bfe); frame start 213.9 MHz on seed 1 | runs/2026-12-22-first-route.md; make ooc, 3bb117a |
 | Transmit side at 187 MHz out of context | open | 187.7, 187.7 and 185.1 MHz on seeds 1 to 3 in a harness | runs/2026-12-22-first-route.md, 7f12df7 |
 | Host at 167 MHz out of context | met | eth_rx 188.3, eth_tx 187.9 MHz (seed 1) | make ooc UNIT=eth_host, 158c874 |
-| Unit testbenches against the model | met | engine 19,662, receive path 252,037, host 24 cases pass | make ci, 095a9ca |
-| Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 16 cases 9,537 passed, 0 failed; long set of 26 cases 9,831 passed, 0 failed | tb/top, 095a9ca (long: 24 cases at 3f91181, the two restart cases at 095a9ca) |
-| Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 095a9ca |
-| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 839.78 to 841 UI after frame bit 0 at the pin (specification 4.3); 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off, 840.624 at 672 ps after it, the same after every lane restarts inside a training scan | tb/top, 095a9ca |
+| Unit testbenches against the model | met | engine 19,662, receive path 252,055, host 24 cases pass | make ci, c74cda1 |
+| Every jet, sum and status word bit-exact at the pins | met in simulation | short set of 17 cases 9,577 passed, 0 failed; long set of 30 cases 9,911 passed, 0 failed | tb/top, short c74cda1, long 11855d6 |
+| Event phase: take, retake, arrival window of plus or minus 2 link cycles, side reset, phase change | met in simulation | every case of the short and long sets; on 7fd2c03 the cases failed, except that the start-up double change and a mistimed region keeping the phase did not reproduce there | tb/top, 11855d6 |
+| First output bit 840 UI (1.5 µs) after the first input bit | met in simulation | 839.78 to 841 UI after frame bit 0 at the pin (specification 4.3); 840.000 UI on every frame with lane 0 on the UI grid, 840.500 with it half a UI off, 840.624 at 672 ps after it, the same after every lane restarts inside a training scan; 840.726 to 840.768 UI at 415 to 490 ps after a stop inside the scan, the time the pin phase gives | tb/top, 11855d6 |
 | No unknown control output after reset (Icarus) | met | 22,835 output changes checked | tb/top_icarus, 2dcc1c1 |
-| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, 095a9ca |
-| Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, 095a9ca |
-| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad and clock delays of the board, the same on every seed | runs/2026-12-23-late-start-training.md, 3f91181 |
-| Board fits the LFE5U-85F | met | 65,682 of 83,640 LUT sites (78.5 %) at pack; placed and routed at 88.3 to 88.4 % of the logic slices on four seeds | make ci and runs/2026-12-23-late-start-training.md, 3f91181 |
-| Every clock met on the committed seed and one of three others, all four reported | met for setup, hold open | seeds 1, 3 and 4 meet every clock (tx_sclk 146.3, 143.2, 148.0; rx_sclk at least 144.4; engine_clk at least 87.0 MHz); seed 2 misses rx_sclk[1] by 0.191 ns; nextpnr reports no hold | runs/2026-12-23-late-start-training.md, 3f91181 |
-| Bitstream packs | met | seeds 1 and 3 packed by make bitstream | runs/2026-12-23-late-start-training.md, 3f91181 |
+| Pins, I/O standards and clocks constrained and checked | met | 56 ports, 18 clocks | make check-constraints, c74cda1 |
+| Every clock crossing listed and checked in the netlist | met, routed bounds open | 366 endpoints in 35 rows | make check-crossings, c74cda1 |
+| External interface timing budgets | written, assumed figures open | LVDS in and out, RGMII receive and transmit (interface 5); routed pad and clock delays of the board, the same on every seed | runs/2026-12-23-stop-in-scan.md, 4dcaf59 |
+| Board fits the LFE5U-85F | met | 65,649 of 83,640 LUT sites (78.5 %) at pack; placed and routed at 88.1 to 88.3 % of the logic slices on four seeds | make ci, c74cda1, and runs/2026-12-23-stop-in-scan.md, 4dcaf59 |
+| Every clock met on the committed seed and one of three others, all four reported | met for setup, hold open | seeds 2 (committed) and 3 meet every clock (tx_sclk 146.5, 145.4; rx_sclk at least 147.4; engine_clk at least 86.2 MHz); seed 1 misses rx_sclk[1] by 0.287 ns and seed 4 tx_sclk by 0.090 ns; nextpnr reports no hold | runs/2026-12-23-stop-in-scan.md, 4dcaf59 |
+| Bitstream packs | met | seeds 2 and 3 packed by make bitstream | runs/2026-12-23-stop-in-scan.md, 4dcaf59 |
 | Spy, playback, settings banks, reference-loss fallback, wide cone | open | not built | |
 
 ## Known issues
@@ -79,17 +79,17 @@ model that it ran. Targets are those of the requirements.
 Each entry gives the reason. The open targets of the status table are listed
 here too.
 
-1. Seed 2 of the layout of 3f91181 misses rx_sclk[1] by 0.191 ns, while
-   seeds 1, 3 and 4 meet every clock (runs/2026-12-23-late-start-training.md).
-   Its worst path runs from a receiver's frame checks through
-   status_write to the clock enable of a status entry placed 34 rows away,
-   the same kind of path on which seed 2 of 3bb117a missed rx_sclk by 0.110
-   to 0.126 ns (runs/2026-12-23-phase-repairs.md), where the transmit path
-   to tx[0], three rows below the transmit box, also missed. Registering
-   status_write and its entry in the receiver is the change these paths
-   point to, and it was not made. The smallest slack of a passing seed is
-   0.158 ns (tx_sclk, seed 3). Hold is not reported by nextpnr
-   (entry 10).
+1. Seeds 1 and 4 of the layout of 4dcaf59 miss a clock, while seeds 2 and 3
+   meet every clock (runs/2026-12-23-stop-in-scan.md), so the committed seed
+   is 2. Seed 1 misses rx_sclk[1] by 0.287 ns on the path from a receiver's
+   frame checks through status_write to the clock enable of a status entry
+   placed 41 columns away, the path on which seed 2 of 3f91181 and of 3bb117a
+   missed. Seed 4 misses tx_sclk by 0.090 ns on the path from the output
+   buffer through the beat select to tx[0], which also missed on seed 2 of
+   3bb117a. Registering status_write and its entry in the receiver, and a
+   register between the framer's beat select and the output lane, are the
+   changes these paths point to, and neither was made. The smallest slack of a passing seed is 0.266 ns
+   (tx_sclk, seed 3). Hold is not reported by nextpnr (entry 10).
 2. The constituent pass uses 16 multipliers of its own in each engine and
    the axis unit 6 more, where the plan shares 12 between them, so the board
    uses 134 of the 156 multipliers against the requirements' estimate of 106.
@@ -194,10 +194,27 @@ here too.
     restart cases use 672 ps. The lanes of the restart cases, and of the
     receive bench's training cases, start where the trainer of 5c94ea0 was
     at taps 108 to 118 of its silent scan. A trainer with another fault
-    that cuts the run elsewhere could pass them.
+    that cuts the run elsewhere could pass them. The board bench's stop
+    cases fail the trainer of 8cfd291 only where the stop falls in part of
+    a tap (one of six start times for stop_late_in_scan), check the output
+    time and not the tap, and place no stop in the walk to the centre, the
+    confirmation or the scans of lanes 1 to 4. The receive bench places
+    those stops by probing the trainer's state.
 24. A region that aligns again is reported bad for two to three events more
     than it must be, because the router counts it aligned only after two
     whole event periods. The engine decides on retraining once per period.
 25. flow/route_delays.py runs after routing inside nextpnr, which writes no
     routed netlist when the script fails. A flow test runs it on the I/O ring
     of the board so that a renamed pin fails there first.
+26. A bit error, or a gap in sending that leaves a transition in every search
+    window, during the scan of lane 0 fails a tap and can split the eye, so
+    the lane is set off the centre or in the eye cut by the start of the
+    scan and the output moves by 1 UI (specification 4.3 and 5.1). A tap
+    that fails once is not told apart from an eye edge.
+27. A stop of a region's lanes while a later lane of the region is scanned
+    starts only that lane's scan again. The lanes trained before it keep
+    their taps, and if the sender comes back at another phase they stay off
+    the centre of the eye while their frames pass. In a trial in the receive
+    bench, lanes 0 and 1 stayed at tap 80, 9 taps from a failing tap, after
+    the lanes came back 0.3 UI later. The rule of specification 5.1 covers
+    only the lane being scanned.
