@@ -24,6 +24,8 @@
 #include <memory>
 #include <stdexcept>
 #include <string>
+#include <tuple>
+#include <utility>
 #include <vector>
 
 namespace toptb {
@@ -151,6 +153,14 @@ std::vector<int> split_numbers(const std::string &text, char separator) {
     return numbers;
 }
 
+// The two numbers of an option written FIRST:SECOND
+std::pair<double, double> split_pair(const std::string &value, const std::string &form) {
+    const size_t colon = value.find(':');
+    if (colon == std::string::npos)
+        usage(form);
+    return {std::stod(value.substr(0, colon)), std::stod(value.substr(colon + 1))};
+}
+
 Options parse_options(int argc, char **argv) {
     Options options;
     bool quiet_every_region = false;
@@ -221,13 +231,9 @@ Options parse_options(int argc, char **argv) {
                     options.error_frames = std::stoi(value.substr(second + 1));
             }
             else if (name == "--stuck-lane")        options.stuck_lane = std::stoi(value);
-            else if (name == "--print-frames") {
-                const size_t colon = value.find(':');
-                if (colon == std::string::npos)
-                    usage("--print-frames takes FROM:TO in us");
-                options.print_frames_from_us = std::stod(value.substr(0, colon));
-                options.print_frames_to_us = std::stod(value.substr(colon + 1));
-            }
+            else if (name == "--print-frames")
+                std::tie(options.print_frames_from_us, options.print_frames_to_us) =
+                    split_pair(value, "--print-frames takes FROM:TO in us");
             else if (name == "--max-skew-ps")       options.max_skew = std::stoll(value);
             else if (name == "--drifting-lanes")    options.drifting_lanes = std::stoi(value);
             else if (name == "--drift-step-ps")     options.drift_step = std::stoll(value);
@@ -260,18 +266,13 @@ Options parse_options(int argc, char **argv) {
                 quiet_every_region = true;
             }
             else if (name == "--outage") {
-                const size_t colon = value.find(':');
-                if (colon == std::string::npos)
-                    usage("--outage takes PERIOD:LENGTH in us");
-                options.outage_at = std::stoi(value.substr(0, colon));
-                options.outage_us = std::stod(value.substr(colon + 1));
+                const auto [period, length] = split_pair(value, "--outage takes PERIOD:LENGTH in us");
+                options.outage_at = int(period);
+                options.outage_us = length;
             }
             else if (name == "--stop") {
-                const size_t colon = value.find(':');
-                if (colon == std::string::npos)
-                    usage("--stop takes FROM:LENGTH in us");
-                options.stop_from_us = std::stod(value.substr(0, colon));
-                options.stop_us = std::stod(value.substr(colon + 1));
+                std::tie(options.stop_from_us, options.stop_us) =
+                    split_pair(value, "--stop takes FROM:LENGTH in us");
                 if (options.stop_from_us < 0.0)
                     usage("a stop starts at a positive time");
             }
