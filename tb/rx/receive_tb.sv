@@ -28,6 +28,11 @@ module receive_tb;
   real lane_extra [REGIONS][INPUT_LANES];
   real drift_amplitude [REGIONS];
 
+  // Pad time of the first bit of frame 0 on a lane, without drift or jitter
+  function automatic real lane_origin(input int region, input int lane);
+    return T0 + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI + lane_extra[region][lane];
+  endfunction
+
   bit  long_run;
   bit  train_run;
   int  seed = 1;
@@ -213,8 +218,7 @@ module receive_tb;
           frame_ui = int'(ui % longint'(FRAME_UI));
           beat     = frame_ui / 4;
           position = 20 * beat + 4 * lane + frame_ui % 4;
-          base   = T0 + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI
-                 + lane_extra[region][lane] + ui * UI;
+          base   = lane_origin(region, lane) + ui * UI;
           // Training runs alternate the extremes of the jitter, so that the
           // eye is the same in every frame and regions of one lane timing
           // scan alike.
@@ -345,8 +349,7 @@ module receive_tb;
   function automatic board_time_t board_time_of(input int region, input int number);
     real    start;
     longint ui;
-    start = T0 + number * FRAME_TIME + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI
-          + lane_extra[region][0];
+    start = lane_origin(region, 0) + number * FRAME_TIME;
     start = start + drift(region, start);
     ui    = longint'($floor((start - board_zero) / UI + 0.5)) + FRAME_LABEL_UI - 4 * arrival[region];
     ui    = ((ui % FRAME_UI) + FRAME_UI) % FRAME_UI;
@@ -500,8 +503,7 @@ module receive_tb;
     real offset;
     if (tap < 0 || tap >= TAPS)
       return 1'b1;
-    offset = side_phase[region / 3] - tap * TAP_STEP - T0 - lane_extra[region][lane]
-           - (4 * (arrival[region] + skew[region]) + fraction[region]) * UI;
+    offset = side_phase[region / 3] - tap * TAP_STEP - lane_origin(region, lane);
     offset = offset - UI * $floor(offset / UI);
     return offset <= JITTER || offset >= UI - JITTER;
   endfunction
@@ -1065,8 +1067,7 @@ module receive_tb;
 
   // Pad time of a UI of lane 0, counted from the start of a frame
   function automatic real lane_time(input int region, input int number, input int frame_ui);
-    return T0 + (4 * (arrival[region] + skew[region]) + fraction[region]) * UI + lane_extra[region][0]
-         + (real'(number) * FRAME_UI + frame_ui) * UI;
+    return lane_origin(region, 0) + (real'(number) * FRAME_UI + frame_ui) * UI;
   endfunction
 
   function automatic int frame_at(input int region, input real time_now);
