@@ -161,6 +161,12 @@ std::pair<double, double> split_pair(const std::string &value, const std::string
     return {std::stod(value.substr(0, colon)), std::stod(value.substr(colon + 1))};
 }
 
+// Picosecond bounds of --stop, for the lanes and the checks alike
+std::pair<Time, Time> stop_window(const Options &options) {
+    const Time from = Time(std::llround(options.stop_from_us * 1e6));
+    return {from, from + Time(std::llround(options.stop_us * 1e6))};
+}
+
 Options parse_options(int argc, char **argv) {
     Options options;
     bool quiet_every_region = false;
@@ -386,8 +392,7 @@ public:
             unlock_until_ = unlock_from_ + Time(options_.unlock_length_us * 1e6);
         }
         if (options_.stop_from_us >= 0.0) {
-            stop_from_ = Time(std::llround(options_.stop_from_us * 1e6));
-            stop_until_ = stop_from_ + Time(std::llround(options_.stop_us * 1e6));
+            std::tie(stop_from_, stop_until_) = stop_window(options_);
             for (int region = 0; region < l1t::kRegions; ++region)
                 if (!dead(region))
                     restarts_.push_back({stop_until_, region, "stop"});
@@ -1606,10 +1611,8 @@ LaneSetup lane_setup(const Options &options) {
     }
     setup.drift_step = options.drift_step;
     setup.drift_limit = options.drift_limit;
-    if (options.stop_from_us >= 0.0) {
-        setup.stop_from = Time(std::llround(options.stop_from_us * 1e6));
-        setup.stop_until = setup.stop_from + Time(std::llround(options.stop_us * 1e6));
-    }
+    if (options.stop_from_us >= 0.0)
+        std::tie(setup.stop_from, setup.stop_until) = stop_window(options);
     l1t::Random random(options.seed * 7919 + 13);
     for (int lane = 0; lane < kInputLanes; ++lane)
         setup.skew[lane] = (options.max_skew > 0 ? random.integer(0, int(options.max_skew)) : 0) +
