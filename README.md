@@ -41,10 +41,10 @@ finish on a placement of 96 %.
 rumur, outside CI. `make model-cpp` builds the bit-exact model and runs its
 tests, in CI.
 
-`make ci` passed on clean clones of commits c74cda1, 1fdfab7, 6b96963 and
-de17100 with no HOME: 9 targets passed, 0 failed, in 13 minutes each. Its pack reported 65,649 of 83,640 LUT
-sites, 36,166 flip-flops, 114 of 208 block RAMs and 134 of 156 multipliers.
-The pack fails when any resource is over capacity.
+`make ci` passed on clean clones of commits c74cda1, 1fdfab7, 6b96963,
+de17100 and 7bac728 with no HOME: 9 targets passed, 0 failed, in 13 minutes
+each. Its pack reported 65,649 of 83,640 LUT sites, 36,166 flip-flops, 114
+of 208 block RAMs and 134 of 156 multipliers. The pack fails when any resource is over capacity.
 
 ## Status
 
